@@ -11,6 +11,12 @@ TCL = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_report.tcl
 failures = []
 
 
+# A session that cannot run ends the check with status 2, apart from the findings' status 1.
+def cannot_run(message):
+    print(f"clock_report: {message}", file=sys.stderr)
+    sys.exit(2)
+
+
 def measure(database, corner):
     environment = dict(os.environ, CLOCK_REPORT_DB=database, CLOCK_REPORT_CORNER=corner)
     threads = environment.get("THREADS", "1")
@@ -18,7 +24,7 @@ def measure(database, corner):
                             env=environment, capture_output=True, text=True)
     if result.returncode != 0:
         sys.stderr.write(result.stdout[-4000:] + result.stderr[-4000:])
-        sys.exit(f"clock_report: the {corner} session failed")
+        cannot_run(f"the {corner} session failed")
     sinks = []
     offsets = []
     parasitics = "none"
@@ -31,7 +37,7 @@ def measure(database, corner):
         elif fields[0] == "parasitics":
             parasitics = fields[1]
     if not sinks:
-        sys.exit(f"clock_report: no core_clk register found at {corner}")
+        cannot_run(f"no core_clk register found at {corner}")
     return sinks, offsets, parasitics
 
 
@@ -49,7 +55,7 @@ def table(title, header, rows):
 
 def main():
     if len(sys.argv) != 3:
-        sys.exit("usage: clock_report.py DATABASE REPORT.rst")
+        cannot_run("usage: clock_report.py DATABASE REPORT.rst")
     database, report_path = sys.argv[1], sys.argv[2]
 
     insertion_rows = []

@@ -4,6 +4,7 @@ import odb
 
 HOLD_SHARE_MAX = 0.08                  # of standard-cell area
 HOLD_PREFIX = "hold"                   # the resizer's name for the buffers of hold repair
+HOLD_MASTERS = "HB"                    # delay cells, which the flow frees for hold repair alone
 PHYSICAL_TYPES = ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP")
 PHYSICAL_PREFIXES = ("TAPCELL", "FILLER", "DECAP")
 
@@ -30,7 +31,7 @@ def main():
             continue
         area = master.getWidth() * master.getHeight() / micron / micron
         cell_area += area
-        if inst.getName().startswith(HOLD_PREFIX):
+        if inst.getName().startswith(HOLD_PREFIX) or master.getName().startswith(HOLD_MASTERS):
             hold_area += area
             hold_count += 1
     if cell_area == 0.0:

@@ -197,15 +197,13 @@ for {set segment [expr {$segments - 1}]} {$segment >= 0} {incr segment -1} {
 $load connect $core_clock
 puts [format "clock tree: %d nodes, trunk of %d buffers over %.0f um" $node_count $segments $length]
 
-# The trunk and the root carry the widest spread of arrivals, so they get double width and spacing.
-set widths {}
+# The trunk and the root net get double spacing on M4 to M7. Their width stays the default, because the
+# kit allows only the widths in each layer's width table and the next one up is five times as wide.
 set spacings {}
 foreach layer_name {M4 M5 M6 M7} {
-  set layer [[ord::get_db_tech] findLayer $layer_name]
-  lappend widths $layer_name [expr {2.0 * [$layer getWidth] / $dbu}]
-  lappend spacings $layer_name [expr {2.0 * [$layer getSpacing] / $dbu}]
+  lappend spacings $layer_name [expr {2.0 * [[[ord::get_db_tech] findLayer $layer_name] getSpacing] / $dbu}]
 }
-create_ndr -name clock_trunk -width $widths -spacing $spacings
+create_ndr -name clock_trunk -spacing $spacings
 foreach inst [$block getInsts] {
   if {[string match clock_trunk_* [$inst getName]] || $inst eq $root} {
     assign_ndr -ndr clock_trunk -net [[[$inst findITerm Y] getNet] getName]
@@ -302,7 +300,6 @@ proc remove_delay {iterm} {
 set ram_tap_ps 40.0
 update_arrivals
 set target [tcl::mathfunc::max {*}[lmap tap $taps {mean_arrival [lindex $tap 1]}]]
-set targets [lrepeat [llength $taps] $target]
 set feeds {}
 foreach inst [$block getInsts] {
   if {![regexp {^clock_(trunk|node)_} [$inst getName]]} continue
@@ -329,10 +326,16 @@ foreach ram_pin $ram_pins {
   place_at $tap $pin_point
   [$tap findITerm A] connect [lindex $nearest 1]
   lappend taps [list [$tap findITerm A] [list $ram_pin]]
-  lappend targets [expr {$target - $ram_clock_offset_ps}]
 }
 detailed_placement
 estimate_parasitics -placement
+
+# The SRAM taps load the nets they hang on, so the register target is taken again with them in place.
+update_arrivals
+set register_taps [lrange $taps 0 end-[llength $ram_pins]]
+set target [tcl::mathfunc::max {*}[lmap tap $register_taps {mean_arrival [lindex $tap 1]}]]
+set targets [concat [lrepeat [llength $register_taps] $target] \
+  [lrepeat [llength $ram_pins] [expr {$target - $ram_clock_offset_ps}]]]
 
 # BALANCE
 # Every tap is brought to its target in steps of one delay cell, rounded down so that few end up late. The
