@@ -77,6 +77,33 @@ cts: $(BUILD_DIR)/14_hold_repair.odb
 route: $(BUILD_DIR)/17_fill.odb
 gds: $(BUILD_DIR)/$(DESIGN).gds
 
+# HAND-OFF VIEWS
+# The abstract, both netlists and the parasitics are written in one session. Each corner's timing model then
+# comes from a session of its own that reads those parasitics.
+VIEWS_DB ?= $(BUILD_DIR)/17_fill.odb
+VIEWS_DIR ?= $(BUILD_DIR)/views
+VIEWS_CORNERS = SS TT FF
+VIEWS_LAYOUT = $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v _power.v .spef)
+VIEWS_MODELS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+# With VIEWS_ESTIMATED=1 the parasitics are estimated from placement, so that the scripts can be tried on a
+# database that is not routed yet. Such views are never handed off.
+VIEWS_ESTIMATED ?= 0
+export VIEWS_DB VIEWS_DIR VIEWS_ESTIMATED
+
+.PHONY: views
+views: $(VIEWS_LAYOUT) $(VIEWS_MODELS) $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/scan_shift.sdc
+
+$(VIEWS_LAYOUT) &: $(VIEWS_DB) $(FLOW_DIR)/lib/views.tcl $(FLOW_DIR)/lib/common.tcl $(BLOCK_FILES)
+	mkdir -p $(VIEWS_DIR)/logs
+	$(OPENROAD) -log $(VIEWS_DIR)/logs/views.log $(FLOW_DIR)/lib/views.tcl
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN).spef $(FLOW_DIR)/lib/timing_model.tcl
+	VIEWS_CORNER=$* $(OPENROAD) -log $(VIEWS_DIR)/logs/timing_model_$*.log $(FLOW_DIR)/lib/timing_model.tcl
+
+$(VIEWS_DIR)/%.sdc: $(FLOW_DIR)/$(DESIGN)/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
 # CHECKS ON THE ROUTED DESIGN
 # Each takes the filled layout unless ROUTED names another database, such as the one after the tree.
 ROUTED ?= $(BUILD_DIR)/17_fill.odb
@@ -220,9 +247,24 @@ model-test:
 # CI places the tile, stitches the chains and legalizes, then holds that database to the constraints and the
 # floorplan. Global placement alone leaves cells in the macro keep-outs, which the floorplan check refuses.
 ci:
-	$(RUN) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants
+	$(RUN) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage
 	$(MAKE) model-test reset-check reset-check-fault
 	$(MAKE) early check-floorplan test-check-floorplan CHECKED=$(PLACED)
+
+# SIGN-OFF
+# From an empty build folder this rebuilds the tile to GDS and its hand-off views, then runs the sign-off
+# command and the project's own checks on the routed database. Every check runs even after one has failed,
+# and the target fails if any did.
+SIGNOFF_CHECKS = scan-check scan-check-fault reset-check reset-check-fault clock-report test-clock-report \
+  hold-buffer-share test-hold-buffer-share slvt-share test-slvt-share check-floorplan test-check-floorplan
+.PHONY: signoff
+signoff: gds views
+	status=0; \
+	$(RUN) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) $$check SCAN_DB=$(ROUTED) CHECKED=$(ROUTED) || { echo "FAILED $$check"; status=1; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)
