@@ -481,8 +481,12 @@ are the lower-left corners in a 185 x 185 um core.
 
 - The deskew row sits flush with the north edge, under the receive pins, in two pairs that face 16 um
   channels. The lane readers of the aligner sit in those channels and just south of the row.
-- The mask RAMs form two abutted columns that face one 15.6 um channel. The injector and its outgoing
+- The mask RAMs form two columns that face one 15.6 um channel. The injector and its outgoing
   register sit in that channel, at the RAM pins, which keeps the mask read path short.
+- Stacked mask RAMs stand 1.08 um apart. Abutted, the lowest M4 pin of the upper RAM lies closer to
+  the obstruction of the lower one than the M4 spacing rule allows, and the router was left with one
+  spacing marker at each of the three joints (run P7). The table gives the plan's positions, and the
+  flow lowers M2 by one gap and M4 by two.
 - The log pair sits flush with the south and east edges. L0 abuts M4 along x = 134 for y 59 to 84,
   back to back, so no sliver of rows is left between them.
 - Every macro has a 2 um placement halo. The strip between D1 and D2 (x 32.72 to 40.00) is left for

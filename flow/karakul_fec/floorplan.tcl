@@ -42,6 +42,7 @@ set log [macros_of fakeram_256x128]
 set mask [macros_of fakeram_256x64]
 set ram_width 16.72
 set mask_height 42.0
+set mask_gap 1.08                         ;# between stacked masks, see below
 set log_channel 17.56
 set mask_channel 15.56
 set log_east_x [expr {$core_width - $ram_width}]
@@ -50,9 +51,13 @@ set right_x [expr {$log_west_x - $ram_width}]
 set left_x [expr {$right_x - $mask_channel - $ram_width}]
 place_at [lindex $log 1] $log_east_x 0.0 R0
 place_at [lindex $log 0] $log_west_x 0.0 MY
+
+# Stacked masks stand a little apart, because the lowest M4 pin of the upper one lies closer to the
+# obstruction of an abutted lower one than the spacing rule allows, which the router cannot repair.
 foreach index {0 2 1 3 4} x [list $left_x $left_x $right_x $right_x $right_x] row {1 2 1 2 3} {
   set orientation [expr {$x == $left_x ? "MY" : "R0"}]
-  place_at [lindex $mask $index] $x [expr {$core_height - $row * $mask_height}] $orientation
+  set y [expr {$core_height - $row * $mask_height - ($row - 1) * $mask_gap}]
+  place_at [lindex $mask $index] $x $y $orientation
 }
 
 # KEEP-OUTS

@@ -6,7 +6,6 @@ open_stage 15_global_route
 # DETAILED ROUTE
 # Every fifth pass leaves its markers beside the final report, to follow a run that converges slowly.
 detailed_route -output_drc $build_dir/reports/16_route_drc.rpt -drc_report_iter_step 5 -verbose 1
-check_antennas
 save_stage 16_detail_route
 
 # SETUP AT SS

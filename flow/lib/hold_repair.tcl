@@ -25,6 +25,10 @@ read_constraints
 # The kit's HB delay cells are freed for this step alone, since the platform bars every xp cell.
 unset_dont_use [get_lib_cells $hold_cells]
 estimate_parasitics -placement
+
+# Shift paths are repaired in the same pass, so scan_en is freed to time every scan input for hold. A hold
+# check does not depend on the period, so the functional clocks serve for shifting.
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $max_repair_utilization
 
 detailed_placement
