@@ -73,6 +73,24 @@ excluded.
      - 0
      - 1,602 after the second detailed-route optimization pass
      - 12,248 after hold repair
+   * - P7
+     - 1a3290a, from synthesis
+     - detailed route (database not saved)
+     - +0.5 at global route
+     - 0.0
+     - repaired at FF, 3,957 hold buffers
+     - 0
+     - 3 router markers at the mask RAM joints, unrepairable
+     - 12,390 after hold repair
+   * - P8
+     - 8e0d092, from synthesis; fill and sign-off at 1c28927
+     - filled, streamed, whole sign-off run
+     - +11.8 (sign-off, SS), +95.9 in the flow's own extraction
+     - 0.0
+     - -2.1 ps at FF on two shift paths, 3,975 hold buffers (3.29%)
+     - 0
+     - 0 router violations, DRC pass
+     - 12,314.7
 
 Records:
 
@@ -81,3 +99,7 @@ Records:
 - ``003_fifo_start_level.rst``: the transmit FIFO start level, from bench runs at line rate.
 - ``004_clock_tree_and_global_route.rst``: the clock tree, repair and global routing, with
   ``clock_report_p6.rst``.
+- ``005_detailed_route_p7.rst``: the router's markers at abutted mask RAMs, and the unbuffered
+  ``scan_en`` that stalled the antenna check.
+- ``006_first_signoff_p8.rst``: the first routed tile and its whole sign-off run, with
+  ``clock_report_p8.rst`` and ``signoff.csv`` (the run's figures, written by ``signoff run --record``).

@@ -1,7 +1,7 @@
 Clock report
 ============
 
-Database ``build/karakul_fec/14_hold_repair.odb``, parasitics placement. Arrivals are the late rising arrivals of core_clk with the constraint derates, in ps from the corner pin. An offset is the mean arrival of the registers that write or read a macro less the arrival at its clock pin.
+Written by ``scripts/clock_report.py`` for run P6. Database ``build/karakul_fec/14_hold_repair.odb``, parasitics placement. Arrivals are the late rising arrivals of core_clk with the constraint derates, in ps from the corner pin. An offset is the mean arrival of the registers that write or read a macro less the arrival at its clock pin.
 
 .. list-table:: core_clk registers
    :header-rows: 1

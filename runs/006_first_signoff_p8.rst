@@ -1,0 +1,102 @@
+First routed tile and whole sign-off run (P8)
+=============================================
+
+Run P8 is the current RTL with the fixes of P7: 1.08 um between stacked mask RAMs, a buffer tree on
+``scan_en`` and hold repair with ``scan_en`` free. Stages 1 to 15 ran on 8 threads, detailed routing,
+fill, GDS and the views on 12. The whole ``signoff run signoff/karakul_fec.toml --record`` then ran on
+the filled database (``17_fill.odb``) and its GDS.
+
+Routing
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - core_clk WNS (ps)
+     - Note
+   * - tree built, before repair
+     - -53.3
+     - TNS -2,914.4 ps over 194 endpoints
+   * - setup repair at SS
+     - +2.0
+     -
+   * - hold repair at FF
+     -
+     - 3,975 hold buffers, 3,844 endpoints, shift paths included
+   * - global route
+     - +0.5
+     - no overflow, 763,268 um
+   * - detailed route, extracted
+     - +95.9
+     - 0 violations, 626,141 um, 893,145 vias
+
+The router's violations by pass were 19,006, 2,487, 1,578, 64, 2, 2 and 0, so the gap between the mask
+RAMs removed the three markers of P7. It took about an hour on 12 threads and peaked at 32 GB.
+
+Sign-off
+--------
+
+Passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings, placement,
+macros, grid, power, drc, lvs, corners, parasitics, constrained, sdc, exceptions. Not applicable:
+antenna (ASAP7 has no antenna rules), frozen, rebuilt. Failed::
+
+   FAIL  slack        34 of 36 items passed
+         fail hold/func/FF: -0.002113 ns (at least 0), tx_fifo.entries[9].data[45]_reg/QN to
+         tx_fifo.entries[5].data[81]_reg/SI; 2 of 21205 endpoints miss, by 0.002533 ns in all
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 94 pins over; worst analyzer.chien_unit.place_prefix[6][3]_reg/D 1.978 ns
+   FAIL  clocks       38 of 40 items passed
+         fail slew/func/TT: 73.865 ps (at most 60), tx_fifo.entries[0].data[68]_reg/CLK; 29 of 10137 pins over
+   FAIL  ir           1 of 2 items passed
+         fail drop/VDD: 2.9273 % (at most 2.5), 20.5 mV at clock_ram_tap_11 (66.42, 198.99)
+   FAIL  rtl          5 of 6 items passed
+         fail registers: 2925 of 10035 registers' next states differ from the RTL
+
+Diagnosis:
+
+- The 1.978 ns slew is on the net of the single TIELOx1 that synthesis maps every constant 0 to
+  (``hilomap -singleton``). It has 264 loads from the deskew RAMs in the northwest to the Chien search in
+  the east. Most of the other 93 pins are port buffers, clock gate enables and ``scan_en`` branches at 320
+  to 403 ps, because slew was last repaired before the clock tree, on placement estimates.
+- The two hold misses are shift paths between neighbouring FIFO flops whose clocks come from different
+  gate copies.
+- The clock slew misses are at the far registers of 32-register leaf buffers in the FIFO at TT.
+- The drop is in the top row between the deskew RAMs, where the last M8 strap (y 194.8) is about 4 um
+  away and the RAMs break the lower straps.
+- ``rtl`` pairs the registers of two arrays under other names than synthesis gives them: the Chien
+  location slots (named ``slot[0][0]`` to ``slot[0][149]`` by synthesis) and the transmit FIFO entries.
+  Everything that they feed then differs. ``equiv`` (synthesis against layout) and ``gatesim`` (all 12
+  bench runs on both netlists from four starts) pass, so the netlist itself is not in doubt.
+
+Fixes:
+
+- A routed ECO stage (``18_eco``) gives each tie load its own cell, repairs slew and capacitance at SS on
+  the extracted parasitics, puts a delay cell ahead of each of the two scan inputs, legalizes only the new
+  and resized cells and routes the changed nets again.
+- The clock slew, the drop and the register names need a new tree, grid or synthesis, and stand in
+  ``signoff/pending`` until then.
+
+Own checks on ``17_fill.odb``
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``scripts/clock_report.py``
+     - core registers 158.8 to 201.4 ps at SS (skew 42.6), 100.7 to 122.4 ps at FF (skew 21.6); SRAM
+       offsets 17 to 72 ps at SS; table in ``clock_report_p8.rst``
+   * - ``scripts/hold_buffer_share.py``
+     - 3,975 cells, 405.7 um2 of 12,314.7 um2, 3.29%
+   * - ``scripts/slvt_share.py``
+     - 573 of 82,491 cells, 0.69%
+   * - ``scripts/check_floorplan.py``
+     - utilization 0.510, core 196.56 x 198.72 um (aspect 1.011), 16 chains, pass
+   * - ``make scan-check``
+     - all 16 chains shift, pass
+
+Each check's bad input was refused again (``test-`` targets). The clock report's offset table shows one
+write path into ``injector.masks[4]`` at -11.4 ps of hold at FF with the report's own derates; sign-off
+times that path as met, and the two reports are not yet reconciled.
