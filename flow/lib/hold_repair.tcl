@@ -30,6 +30,7 @@ estimate_parasitics -placement
 # check does not depend on the period, so the functional clocks serve for shifting.
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $max_repair_utilization
+set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
 optimize_mirroring
