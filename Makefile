@@ -69,18 +69,29 @@ $(BUILD_DIR)/15_global_route.odb: $(BUILD_DIR)/14_hold_repair.odb $(FLOW_DIR)/li
 $(BUILD_DIR)/16_detail_route.odb: $(BUILD_DIR)/15_global_route.odb $(FLOW_DIR)/lib/detail_route.tcl
 $(BUILD_DIR)/17_fill.odb: $(BUILD_DIR)/16_detail_route.odb $(FLOW_DIR)/lib/fill.tcl
 
-$(BUILD_DIR)/$(DESIGN).gds: $(BUILD_DIR)/17_fill.odb $(FLOW_DIR)/lib/gds.tcl $(FLOW_DIR)/lib/gds.py
-	$(OPENROAD) -log $(BUILD_DIR)/logs/18_gds.log $(FLOW_DIR)/lib/gds.tcl
+# HOLD ECO
+# Hold misses that routing leaves are mended on the routed database with delay cells, timed at FF on
+# parasitics extracted in a session of their own.
+ECO_SPEF = $(BUILD_DIR)/17_fill.spef
+export ECO_SPEF
+
+$(ECO_SPEF): $(BUILD_DIR)/17_fill.odb $(FLOW_DIR)/lib/extract.tcl
+	$(OPENROAD) -log $(BUILD_DIR)/logs/17_extract.log $(FLOW_DIR)/lib/extract.tcl
+
+$(BUILD_DIR)/18_eco.odb: $(BUILD_DIR)/17_fill.odb $(ECO_SPEF) $(FLOW_DIR)/lib/routed_eco.tcl
+
+$(BUILD_DIR)/$(DESIGN).gds: $(BUILD_DIR)/18_eco.odb $(FLOW_DIR)/lib/gds.tcl $(FLOW_DIR)/lib/gds.py
+	$(OPENROAD) -log $(BUILD_DIR)/logs/19_gds.log $(FLOW_DIR)/lib/gds.tcl
 
 .PHONY: cts route gds clock-report hold-buffer-share slvt-share test-clock-report test-hold-buffer-share test-slvt-share
 cts: $(BUILD_DIR)/14_hold_repair.odb
-route: $(BUILD_DIR)/17_fill.odb
+route: $(BUILD_DIR)/18_eco.odb
 gds: $(BUILD_DIR)/$(DESIGN).gds
 
 # HAND-OFF VIEWS
 # The abstract, both netlists and the parasitics are written in one session. Each corner's timing model then
 # comes from a session of its own that reads those parasitics.
-VIEWS_DB ?= $(BUILD_DIR)/17_fill.odb
+VIEWS_DB ?= $(BUILD_DIR)/18_eco.odb
 VIEWS_DIR ?= $(BUILD_DIR)/views
 VIEWS_CORNERS = SS TT FF
 VIEWS_LAYOUT = $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v _power.v .spef)
@@ -106,7 +117,7 @@ $(VIEWS_DIR)/%.sdc: $(FLOW_DIR)/$(DESIGN)/%.sdc
 
 # CHECKS ON THE ROUTED DESIGN
 # Each takes the filled layout unless ROUTED names another database, such as the one after the tree.
-ROUTED ?= $(BUILD_DIR)/17_fill.odb
+ROUTED ?= $(BUILD_DIR)/18_eco.odb
 
 clock-report: $(ROUTED)
 	$(RUN) python3 scripts/clock_report.py $< $(BUILD_DIR)/clock_report.rst

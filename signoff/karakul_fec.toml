@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/karakul_fec/1_synth.v"
-odb = "build/karakul_fec/17_fill.odb"
+odb = "build/karakul_fec/18_eco.odb"
 gds = "build/karakul_fec/karakul_fec.gds"
 
 # MACROS

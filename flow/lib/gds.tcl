@@ -2,8 +2,8 @@ source $::env(FLOW_DIR)/lib/common.tcl
 source $block_dir/route.tcl
 
 # DEF OF THE FILLED LAYOUT
-read_db $build_dir/17_fill.odb
-set def_file $build_dir/17_fill.def
+read_db $build_dir/18_eco.odb
+set def_file $build_dir/18_eco.def
 write_def $def_file
 
 # STREAM

@@ -1,0 +1,6 @@
+source $::env(FLOW_DIR)/lib/common.tcl
+
+read_libraries
+read_db $build_dir/17_fill.odb
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/17_fill.spef

@@ -1,0 +1,94 @@
+source $::env(FLOW_DIR)/lib/common.tcl
+source $block_dir/route.tcl
+set ::clock_tree_built 1
+open_stage 17_fill
+
+# EXTRACTED PARASITICS
+# The parasitics come from a session of their own, because extraction here would drop the router's patches
+# from the database that this stage saves.
+read_spef $::env(ECO_SPEF)
+set block [ord::get_db_block]
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getInst] getLocation] [[[$iterm getInst] getMaster] getName]
+    }]]
+  }
+  return $pins
+}
+set before [net_pins]
+set placed_before {}
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] 1
+}
+
+remove_fillers
+global_route -start_incremental
+
+# TIE CELLS
+# Synthesis leaves one tie cell of each value for the whole tile, and the low one drives 264 pins from the
+# deskew RAMs in the northwest to the Chien search in the east with a slew near 2 ns. Each load gets its own.
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout $library/$cell/$port
+}
+
+# SLEW AND CAPACITANCE AT SS
+repair_design -max_utilization $max_repair_utilization
+
+# HOLD AT FF
+# Two shift paths between neighbouring FIFO flops missed hold at FF by 2.1 and 0.4 ps after routing, in
+# both modes. Each scan input gets one delay cell, about 15 ps at FF.
+set eco_hold_cell HB1xp67_ASAP7_75t_L
+unset_dont_use [get_lib_cells */$eco_hold_cell]
+foreach pin {tx_fifo.entries[5].data[81]_reg/SI tx_fifo.entries[15].data[153]_reg/SI} index {1 2} {
+  insert_buffer -load_pins [get_pins $pin] -buffer_cell [get_lib_cells */$eco_hold_cell] \
+    -buffer_name eco_hold_$index -net_name eco_hold_$index
+}
+
+# LEGALIZATION
+# Only new and resized cells move, so the routes of the other nets stay as they are.
+foreach inst [$block getInsts] {
+  if {[dict exists $placed_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# ROUTES OF THE CHANGED NETS
+set after [net_pins]
+set changed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] ne "SIGNAL"} continue
+  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+puts "routed ECO: $changed nets to route again"
+global_route -end_incremental -congestion_report_file $build_dir/reports/18_congestion.rpt
+detailed_route -output_drc $build_dir/reports/18_route_drc.rpt -verbose 1
+
+# FILL
+set fillers {}
+foreach flavor [lsort -unique [concat $vt_flavors $extra_flavors_allowed]] {
+  foreach cell $fill_cells {
+    lappend fillers [regsub {_[A-Z]+$} $cell _$flavor]
+  }
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+check_gates
+
+save_stage 18_eco
