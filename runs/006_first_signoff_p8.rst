@@ -86,8 +86,9 @@ Own checks on ``17_fill.odb``
    * - Check
      - Result
    * - ``scripts/clock_report.py``
-     - core registers 158.8 to 201.4 ps at SS (skew 42.6), 100.7 to 122.4 ps at FF (skew 21.6); SRAM
-       offsets 17 to 72 ps at SS; table in ``clock_report_p8.rst``
+     - core registers 280.0 to 324.1 ps at SS (skew 44.1), 190.3 to 222.4 ps at FF (skew 32.1); SRAM
+       offsets 58.7 to 75.5 ps early at SS, every offset path with positive slack; table in
+       ``clock_report_p8.rst``
    * - ``scripts/hold_buffer_share.py``
      - 3,975 cells, 405.7 um2 of 12,314.7 um2, 3.29%
    * - ``scripts/slvt_share.py``
@@ -97,6 +98,12 @@ Own checks on ``17_fill.odb``
    * - ``make scan-check``
      - all 16 chains shift, pass
 
-Each check's bad input was refused again (``test-`` targets). The clock report's offset table shows one
-write path into ``injector.masks[4]`` at -11.4 ps of hold at FF with the report's own derates; sign-off
-times that path as met, and the two reports are not yet reconciled.
+Each check's bad input was refused again (``test-`` targets).
+
+The clock report first gave 158.8 to 201.4 ps at SS, and a write path into ``injector.masks[4]`` at
+-11.4 ps of hold at FF, where sign-off put the mean core arrival at 279.4 ps and that path as met. The
+report annotated its extraction directly in the session, and the wires then carried less capacitance
+than the same extraction written to SPEF and read back, which is how sign-off reads it (a FIFO register
+clock at FF: 100.4 ps against 184.8 ps). The report now writes and reads the SPEF, and the figures above
+come from that version. The flow's own setup figure after detailed routing (+95.9 ps) was annotated the
+same way and is optimistic against sign-off's +11.8 ps.

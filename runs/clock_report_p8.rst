@@ -14,16 +14,16 @@ Written by ``scripts/clock_report.py`` for run P8. Database ``build/karakul_fec/
      - Latest register
    * - SS
      - 9690
-     - 158.8
-     - 201.4
-     - 42.6
-     - ``cfg_out_data[16]_reg/CLK``
+     - 280.0
+     - 324.1
+     - 44.1
+     - ``tx_fifo.entries[8].data[142]_reg/CLK``
    * - FF
      - 9690
-     - 100.7
-     - 122.4
-     - 21.6
-     - ``cfg_out_data[16]_reg/CLK``
+     - 190.3
+     - 222.4
+     - 32.1
+     - ``tx_fifo.entries[7].data[33]_reg/CLK``
 
 .. list-table:: Scheduled clock offsets
    :header-rows: 1
@@ -38,101 +38,101 @@ Written by ``scripts/clock_report.py`` for run P8. Database ``build/karakul_fec/
      - Setup SS
      - Hold FF
    * - ``analyzer.logger_unit.log_half[0].ram.macro/clk``
-     - 55.6
-     - 34.5
-     - read into ``analyzer.log_read_data[0]_reg/D``
-     - 749.3
-     - 139.5
+     - 75.5
+     - 48.7
+     - read into ``analyzer.log_read_data[11]_reg/D``
+     - 758.7
+     - 122.9
      - write from 252 registers
-     - 448.8
-     - 1.2
+     - 293.1
+     - 22.7
    * - ``analyzer.logger_unit.log_half[1].ram.macro/clk``
-     - 55.3
-     - 34.4
-     - read into ``analyzer.log_read_data[128]_reg/D``
-     - 749.3
-     - 139.5
+     - 75.3
+     - 48.5
+     - read into ``analyzer.log_read_data[131]_reg/D``
+     - 741.4
+     - 123.9
      - write from 237 registers
-     - 448.8
-     - 1.2
+     - 290.8
+     - 17.6
    * - ``injector.masks[0].ram.macro/clk``
-     - 67.4
-     - 40.3
+     - 63.3
+     - 29.1
      - read into ``config_unit.mask_rdata[48]_reg/D``
-     - 651.4
-     - 143.6
+     - 556.2
+     - 148.1
      - write from 153 registers
-     - 565.5
-     - 26.5
+     - 373.5
+     - 39.7
    * - ``injector.masks[1].ram.macro/clk``
-     - 71.9
-     - 42.6
+     - 64.6
+     - 28.7
      - read into ``config_unit.mask_rdata[48]_reg/D``
-     - 652.4
-     - 128.8
+     - 554.4
+     - 142.3
      - write from 153 registers
-     - 571.9
-     - 26.5
+     - 380.0
+     - 38.6
    * - ``injector.masks[2].ram.macro/clk``
-     - 71.9
-     - 42.5
-     - read into ``config_unit.mask_rdata[51]_reg/D``
-     - 657.8
-     - 128.8
+     - 74.2
+     - 38.4
+     - read into ``config_unit.mask_rdata[62]_reg/D``
+     - 578.4
+     - 126.2
      - write from 153 registers
-     - 549.0
-     - 24.1
+     - 380.5
+     - 23.9
    * - ``injector.masks[3].ram.macro/clk``
-     - 72.1
-     - 42.6
-     - read into ``config_unit.mask_rdata[52]_reg/D``
-     - 657.8
-     - 128.8
+     - 72.6
+     - 36.7
+     - read into ``config_unit.mask_rdata[43]_reg/D``
+     - 578.7
+     - 129.4
      - write from 153 registers
-     - 547.4
-     - 24.1
+     - 378.5
+     - 21.9
    * - ``injector.masks[4].ram.macro/clk``
-     - 17.2
-     - 14.6
-     - read into ``config_unit.mask_rdata[51]_reg/D``
-     - 605.1
-     - 162.8
+     - 58.7
+     - 47.0
+     - read into ``config_unit.mask_rdata[62]_reg/D``
+     - 559.6
+     - 120.4
      - write from 153 registers
-     - 594.2
-     - -11.4
+     - 448.5
+     - 18.8
    * - ``receive[0].deskew_ram.register_file/rclk``
-     - 68.0
-     - 41.1
-     - read into ``aligned_data[144]_reg/D``
-     - 401.8
-     - 148.3
+     - 68.1
+     - 31.4
+     - read into ``aligned_data[150]_reg/D``
+     - 279.7
+     - 150.3
      - write from 321 registers
-     - 464.4
-     - 36.0
+     - 295.1
+     - 41.8
    * - ``receive[1].deskew_ram.register_file/rclk``
-     - 68.0
-     - 41.1
-     - read into ``aligned_data[0]_reg/D``
-     - 400.0
-     - 148.3
+     - 68.8
+     - 31.9
+     - read into ``aligned_data[151]_reg/D``
+     - 285.8
+     - 148.7
      - write from 321 registers
-     - 466.8
-     - 36.4
+     - 298.8
+     - 46.9
    * - ``receive[2].deskew_ram.register_file/rclk``
-     - 68.0
-     - 41.1
-     - read into ``aligned_data[93]_reg/D``
-     - 388.4
-     - 148.3
+     - 71.7
+     - 35.1
+     - read into ``aligned_data[150]_reg/D``
+     - 300.7
+     - 146.9
      - write from 321 registers
-     - 466.8
-     - 25.3
+     - 306.5
+     - 32.9
    * - ``receive[3].deskew_ram.register_file/rclk``
-     - 68.0
-     - 41.1
-     - read into ``aligned_data[144]_reg/D``
-     - 398.7
-     - 148.3
+     - 74.2
+     - 37.7
+     - read into ``aligned_data[156]_reg/D``
+     - 320.3
+     - 146.8
      - write from 321 registers
-     - 466.9
-     - 27.2
+     - 291.7
+     - 46.7

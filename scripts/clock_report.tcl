@@ -27,6 +27,12 @@ read_constraints
 set clock_net [[[ord::get_db_block] findBTerm $clock_name] getNet]
 if {[$clock_net getWire] ne "NULL"} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  # The extraction is written out and read back, as sign-off reads it. Annotated directly, the wires
+  # carried less capacitance and the arrivals came out about 80 ps early at FF.
+  set spef_file [file join $::env(TMPDIR) clock_report_[pid].spef]
+  write_spef $spef_file
+  read_spef $spef_file
+  file delete $spef_file
   puts "parasitics\textracted"
 } elseif {[llength [$clock_net getGuides]]} {
   estimate_parasitics -global_routing
