@@ -53,6 +53,51 @@ antenna (ASAP7 has no antenna rules), frozen, rebuilt. Failed::
    FAIL  rtl          5 of 6 items passed
          fail registers: 2925 of 10035 registers' next states differ from the RTL
 
+Worst paths by mode and corner, from the run's ``timing/MODE/CORNER`` reports (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup slack
+     - Worst setup path
+     - Hold slack
+     - Worst hold path
+   * - func, SS
+     - +0.0118
+     - ``analyzer.tally_unit.counter[67]_reg`` to ``counter[83]_reg``
+     - +0.0039
+     - ``tx_fifo.entries[9].data[45]_reg`` to ``tx_fifo.entries[5].data[81]_reg/SI``
+   * - func, TT
+     - +0.1834
+     - ``cfg_out_ready`` to ``config_unit.mask_entry[6]_reg``
+     - +0.0006
+     - the same shift path
+   * - func, FF
+     - +0.2639
+     - ``cfg_out_ready`` to ``config_unit.mask_entry[6]_reg``
+     - -0.0021
+     - the same shift path
+   * - scan_shift, SS
+     - +5.6111
+     - ``tx_fifo.entries[8].data[136]_reg`` to ``scan_out[15]``
+     - +0.0039
+     - the same shift path
+   * - scan_shift, TT
+     - +5.7068
+     - the same
+     - +0.0006
+     - the same shift path
+   * - scan_shift, FF
+     - +5.7611
+     - the same
+     - -0.0021
+     - the same shift path
+
+The IR analysis fed VDD and VSS over their nine M9 pin shapes each. VSS passed, VDD dropped 20.5 mV
+(2.93%) at its worst point, with 95.4 mW on the workload at TT, 77.5 mW of it the SRAMs' figures from
+the specification.
+
 Diagnosis:
 
 - The 1.978 ns slew is on the net of the single TIELOx1 that synthesis maps every constant 0 to

@@ -92,6 +92,9 @@ excluded.
      - 0 router violations, DRC pass
      - 12,314.7
 
+The RTL is frozen as of commit 9f5ee0f. Runs from P7 on use that RTL, and a later RTL change needs a
+reason from a report, a review finding or a failing test.
+
 Records:
 
 - ``001_first_synthesis.rst``: cell count by unit and the Chien position count.
