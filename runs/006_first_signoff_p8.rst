@@ -122,6 +122,15 @@ Fixes:
 - The clock slew, the drop and the register names need a new tree, grid or synthesis, and stand in
   ``signoff/pending`` until then.
 
+The first run of the ECO stage inserted 263 TIELO and 160 TIEHI cells and 29 repair buffers, and routed
+474 nets again. The router went from 565 to 55 violations and then stopped::
+
+   [ERROR DRT-1231] Pin injector.stage_data\[119\]_reg/SI does not have access point
+
+That pin's net was not touched, but a new cell beside the flop took its access. The stage now also
+routes again every net of a cell within 1 um of a new one. No ECO database exists yet, so the sign-off
+figures above and in ``signoff/pending`` are those of ``17_fill.odb``.
+
 Own checks on ``17_fill.odb``
 -----------------------------
 

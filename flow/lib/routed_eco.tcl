@@ -63,18 +63,57 @@ foreach inst [$block getInsts] {
 }
 
 # ROUTES OF THE CHANGED NETS
+# The router also stops on untouched pins that lose their access beside a new cell (DRT-1231 on a flop's
+# SI in the first try), so every net of a cell that touches a new one is routed again too.
 set after [net_pins]
-set changed 0
+set reroute {}
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$net getSigType] ne "SIGNAL"} continue
   if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+  dict set reroute $name $net
+}
+set bucket_size [expr {5 * [$block getDbUnitsPerMicron]}]
+set margin [$block getDbUnitsPerMicron]
+set buckets {}
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $placed_before [$inst getName]]} {
+    lappend added $inst
+  }
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend buckets [list [expr {[$box xMin] / $bucket_size}] [expr {[$box yMin] / $bucket_size}]] $inst
+}
+foreach inst $added {
+  set box [$inst getBBox]
+  set left [expr {[$box xMin] - $margin}]
+  set right [expr {[$box xMax] + $margin}]
+  set bottom [expr {[$box yMin] - $margin}]
+  set top [expr {[$box yMax] + $margin}]
+  for {set column [expr {$left / $bucket_size - 1}]} {$column <= $right / $bucket_size} {incr column} {
+    for {set row [expr {$bottom / $bucket_size - 1}]} {$row <= $top / $bucket_size} {incr row} {
+      if {![dict exists $buckets [list $column $row]]} continue
+      foreach neighbour [dict get $buckets [list $column $row]] {
+        set other [$neighbour getBBox]
+        if {[$other xMax] < $left || [$other xMin] > $right || [$other yMax] < $bottom || [$other yMin] > $top} continue
+        foreach iterm [$neighbour getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set reroute [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+}
+dict for {name net} $reroute {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr changed
 }
+set changed [dict size $reroute]
 puts "routed ECO: $changed nets to route again"
 global_route -end_incremental -congestion_report_file $build_dir/reports/18_congestion.rpt
 detailed_route -output_drc $build_dir/reports/18_route_drc.rpt -verbose 1
