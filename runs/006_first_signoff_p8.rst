@@ -128,8 +128,16 @@ The first run of the ECO stage inserted 263 TIELO and 160 TIEHI cells and 29 rep
    [ERROR DRT-1231] Pin injector.stage_data\[119\]_reg/SI does not have access point
 
 That pin's net was not touched, but a new cell beside the flop took its access. The stage now also
-routes again every net of a cell within 1 um of a new one. No ECO database exists yet, so the sign-off
-figures above and in ``signoff/pending`` are those of ``17_fill.odb``.
+routes again every net of a cell within 1 um of a new one. Its second run routed 2,436 nets again, with
+violations by pass of 4,356, 235, 130 and 0, and took about 55 minutes on 12 threads. It added two delay
+cells to the hold buffers (3,977 cells, 3.29% of 12,336.1 um2).
+
+A second whole sign-off run started on ``18_eco.odb`` and its GDS at the end of the session. Before the
+session ended it had reported ``slack`` with no hold miss left at FF in either mode (worst hold +0.6 ps
+at FF in func), so the hold row left ``signoff/pending``, and it had passed lock, design, bench, coverage,
+mutants, gatesim, size, equiv, structure, crossings, placement, macros, grid, power, lvs, drc, corners
+and parasitics again. Its electrical, clocks, ir, routing and rtl results were not read, so the other
+pending rows keep the figures of ``17_fill.odb``.
 
 Own checks on ``17_fill.odb``
 -----------------------------
