@@ -136,8 +136,10 @@ A second whole sign-off run started on ``18_eco.odb`` and its GDS at the end of 
 session ended it had reported ``slack`` with no hold miss left at FF in either mode (worst hold +0.6 ps
 at FF in func), so the hold row left ``signoff/pending``, and it had passed lock, design, bench, coverage,
 mutants, gatesim, size, equiv, structure, crossings, placement, macros, grid, power, lvs, drc, corners
-and parasitics again. Its electrical, clocks, ir, routing and rtl results were not read, so the other
-pending rows keep the figures of ``17_fill.odb``.
+and parasitics again. It then reported ``electrical`` with 12 pins over 320 ps at SS (worst 326.5 ps on
+``scan_en`` branches into the FIFO clock gates, 16 pins at FF), ``clocks`` with 73.8 ps of clock slew at
+TT on 31 pins, and ``ir`` unchanged at 2.93% on VDD. Its routing and rtl results were not read before the
+session ended.
 
 Own checks on ``17_fill.odb``
 -----------------------------
