@@ -5,18 +5,7 @@ set clock_name core_clk
 
 # ONE CORNER
 # Only the named corner's libraries are read, so no view of another corner leaks into the arrivals.
-source $platform_dir/liberty_suppressions.tcl
-read_lef $tech_lef
-foreach flavor [lsort -unique [concat $vt_flavors $extra_flavors_allowed $driver_flavor]] {
-  read_lef [cell_lef $flavor]
-  foreach lib [liberty_files $corner $flavor] {
-    read_liberty $lib
-  }
-}
-foreach macro $macro_masters {
-  read_lef $platform_dir/lef/$macro.lef
-  read_liberty $platform_dir/lib/NLDM/$macro.lib
-}
+read_corner_libraries $corner
 read_db $::env(CLOCK_REPORT_DB)
 set ::clock_tree_built 1
 read_constraints
@@ -26,12 +15,8 @@ read_constraints
 # placement.
 set clock_net [[[ord::get_db_block] findBTerm $clock_name] getNet]
 if {[$clock_net getWire] ne "NULL"} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  # The extraction is written out and read back, as sign-off reads it. Annotated directly, the wires
-  # carried less capacitance and the arrivals came out about 80 ps early at FF.
   set spef_file [file join $::env(TMPDIR) clock_report_[pid].spef]
-  write_spef $spef_file
-  read_spef $spef_file
+  read_extraction $spef_file
   file delete $spef_file
   puts "parasitics\textracted"
 } elseif {[llength [$clock_net getGuides]]} {

@@ -23,15 +23,16 @@ proc cell_lef {flavor} {
   return $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
 }
 
-# Standard cells are read ahead of the macros so that ps and fF stay the session units.
-proc read_libraries {} {
-  global platform_dir tech_lef vt_flavors driver_flavor extra_flavors_allowed macro_masters slow_corner
+# Standard cells are read ahead of the macros so that ps and fF stay the session units. A stage that times
+# one corner alone reads only that corner's views.
+proc read_corner_libraries {corner} {
+  global platform_dir tech_lef vt_flavors driver_flavor extra_flavors_allowed macro_masters
   source $platform_dir/liberty_suppressions.tcl
   read_lef $tech_lef
   set flavors [lsort -unique [concat $vt_flavors $extra_flavors_allowed $driver_flavor]]
   foreach flavor $flavors {
     read_lef [cell_lef $flavor]
-    foreach lib [liberty_files $slow_corner $flavor] {
+    foreach lib [liberty_files $corner $flavor] {
       read_liberty $lib
     }
   }
@@ -39,6 +40,32 @@ proc read_libraries {} {
     read_lef $platform_dir/lef/$macro.lef
     read_liberty $platform_dir/lib/NLDM/$macro.lib
   }
+}
+
+proc read_libraries {} {
+  global slow_corner
+  read_corner_libraries $slow_corner
+}
+
+# Each row gap takes a filler of its neighbours' implant, so the fillers come in every flavor that is placed.
+proc filler_masters {} {
+  global fill_cells vt_flavors extra_flavors_allowed
+  set fillers {}
+  foreach flavor [lsort -unique [concat $vt_flavors $extra_flavors_allowed]] {
+    foreach cell $fill_cells {
+      lappend fillers [regsub {_[A-Z]+$} $cell _$flavor]
+    }
+  }
+  return $fillers
+}
+
+# Routed parasitics are written out and read back, as sign-off reads them. Annotated directly in the session,
+# the wires carried less capacitance and routed setup slack came out up to 90 ps better than sign-off's.
+proc read_extraction {spef_file} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef_file
+  read_spef $spef_file
 }
 
 # Only the main flavor is free. The others are loaded so that any stage can read their cells, and an ECO

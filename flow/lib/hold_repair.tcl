@@ -5,18 +5,7 @@ set ::clock_tree_built 1
 # FAST CORNER ALONE
 # Hold is repaired with only the FF views loaded, because with several corners in one session the fast
 # timing takes slow arrivals on parts of the clock network and repairs misses that sign-off never sees.
-source $platform_dir/liberty_suppressions.tcl
-read_lef $tech_lef
-foreach flavor [lsort -unique [concat $vt_flavors $extra_flavors_allowed $driver_flavor]] {
-  read_lef [cell_lef $flavor]
-  foreach lib [liberty_files $fast_corner $flavor] {
-    read_liberty $lib
-  }
-}
-foreach macro $macro_masters {
-  read_lef $platform_dir/lef/$macro.lef
-  read_liberty $platform_dir/lib/NLDM/$macro.lib
-}
+read_corner_libraries $fast_corner
 read_db $build_dir/13_setup_repair.odb
 restrict_cells
 read_constraints

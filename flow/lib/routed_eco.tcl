@@ -119,13 +119,7 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/18_cong
 detailed_route -output_drc $build_dir/reports/18_route_drc.rpt -verbose 1
 
 # FILL
-set fillers {}
-foreach flavor [lsort -unique [concat $vt_flavors $extra_flavors_allowed]] {
-  foreach cell $fill_cells {
-    lappend fillers [regsub {_[A-Z]+$} $cell _$flavor]
-  }
-}
-filler_placement $fillers
+filler_placement [filler_masters]
 check_placement -verbose
 global_connect
 check_gates

@@ -5,18 +5,7 @@ set corner $::env(VIEWS_CORNER)
 # ONE CORNER ALONE
 # Each model is written in a session with only its own corner loaded, because with several corners the fast
 # model takes the slow clock-to-output and hides hold misses at the top.
-source $platform_dir/liberty_suppressions.tcl
-read_lef $tech_lef
-foreach flavor [lsort -unique [concat $vt_flavors $extra_flavors_allowed $driver_flavor]] {
-  read_lef [cell_lef $flavor]
-  foreach lib [liberty_files $corner $flavor] {
-    read_liberty $lib
-  }
-}
-foreach macro $macro_masters {
-  read_lef $platform_dir/lef/$macro.lef
-  read_liberty $platform_dir/lib/NLDM/$macro.lib
-}
+read_corner_libraries $corner
 read_db $::env(VIEWS_DB)
 
 # PARASITICS AND CONSTRAINTS
