@@ -4,7 +4,7 @@ Karakul-FEC verification
 The top-level testbench ``karakul_fec_tb`` drives the real ports of ``karakul_fec`` and checks every
 output against expectations that it builds from the Karakul-FEC interface. It does not look inside the
 design. Twelve runs, selected with ``+test=NAME``, cover normal traffic, the injector modes, the log, the
-three reset domains and the configuration channel. Together they take about 3.5 s of Verilator time.
+three reset domains and the configuration channel. Together they take about 5 s of Verilator time.
 
 Bench structure
 ---------------
@@ -81,10 +81,13 @@ Runs
      - Covers
    * - ``clean``
      - ``MARKER_PERIOD`` 6, lanes swapped, 88 words of skew, offsets up to 11 bits, 0 to 15 errors per
-       codeword, analyzer tap moved in mid-stream. Two and then three markers of one lane damaged.
+       codeword, analyzer tap moved in mid-stream. Two and then three markers of one lane damaged. Last,
+       pin 1 is reset and relocks while pin 0 drops 70 words behind, and every lane clock stops for 58
+       edges once pin 2 has verified the marker at which pin 1 locks.
      - each lane locks on the marker that the search dwell of ``MARKER_PERIOD`` x 34 + 34 words per
        offset predicts. Every transmit word, counters, log of 15-error codewords, registers. Lock kept
-       after two missed markers and lost after three.
+       after two missed markers and lost after three. The marker of pin 2 is then about 175 core cycles
+       old, past the 1.5 W = 159 allowed, so the stream must start at the next marker.
      - lanes and alignment, analyzer
    * - ``uncorrectable``
      - reference codewords with ``MARKER_PERIOD`` 8, 16 to 20 errors in every eighth codeword. The log is
@@ -183,7 +186,8 @@ Mutants
 -------
 
 We run ``signoff run signoff/karakul_fec.toml --only mutants``. Its default draw holds 30 mutants over all
-modules and 20 in control logic, against bars of 26 and 14.
+modules and 20 in control logic, against bars of 26 and 14. The last column is from that command with the
+default seed on the current bench.
 
 .. list-table:: Mutants caught in the default draw
    :header-rows: 1
@@ -193,12 +197,12 @@ modules and 20 in control logic, against bars of 26 and 14.
      - Now
    * - all modules
      - 25 of 30
-     - 27 of 30
+     - 28 of 30
    * - control logic
      - 19 of 20
      - 20 of 20
 
-Three checks were added for survivors:
+Four checks were added for survivors:
 
 - The test-mode lane reset in ``reset_rx`` catches ``~rst_n_pin`` stuck at 0 in the test-mode path of the
   lane 0 reset synchronizer.
@@ -208,26 +212,31 @@ Three checks were added for survivors:
 - The late lock of pin 1 in ``throughput`` catches the word-age compare of lane reader 2 stuck at 1. At one
   word a cycle the time limit alone keeps a marker usable for about 108 words at ``MARKER_PERIOD`` 4, so
   pin 2 would start from the marker of the group before.
+- The stopped lane clocks at the end of ``clean`` catch ``marker_time[5]`` stuck at 1 in lane reader 2.
+  At ``MARKER_PERIOD`` 6 the time limit is 159 cycles, and the mutant raises it to 191 for pin 2 alone,
+  so the stream starts at the marker where pin 1 locks. The run puts pin 2's marker at about 175 cycles,
+  16 past the limit, to leave room for the lane phases and the read pipeline. Moving that age over the
+  range showed the RTL switching to the next marker between 160 and 163 cycles and the mutant between
+  191 and 195.
 
-Three survive:
+Two survive:
 
-- ``access_pending`` resets to 1 in the injector. After a core reset it raises the mask done signal two
-  cycles after the reset, one cycle before a mask read taken in the first ready cycle reaches the mask
-  step, so the read in ``reset_core`` still returns the right words. Its only other effect is a mask pair
-  written when a core reset meets the cycle in which that pair is requested. The interface does not say
-  which words of a mask write cut by a core reset are written, so we do not test it.
-- ``marker_time[5]`` stuck at 1 in lane reader 2 lengthens the time that a verified marker stays usable
-  for the start. Within the specified skew at 664.0625 MHz the word limit always acts first, and the time
-  limit only acts when lane clocks stop while the lanes lock. The interface gives no such time limit, and
-  its rule of starting at the newest marker that all four lanes have verified does not hold for the RTL in
-  that case. In a trial with the clean run settings, all four lane clocks were stopped just after the last
-  lane locked and before the two lanes that trail it had verified the same marker. With a stop of 20 core
-  cycles the stream started at marker codeword 90, where the last lane locked, and with 40 or 60 cycles at
-  96. A limit has to be specified before this mutant can be tested.
-- ``~load`` inverted in ``buffer_full & ~load`` of the key-equation solver only matters when a syndrome
-  set arrives while the previous one is being solved. A solve ends 32 cycles after its set arrives, and
-  sets come at least 34 cycles apart, one per codeword of 34 beats. The input buffer therefore never
-  waits, at any number of Chien positions.
+- ``access_pending`` reset to 1 in the injector repeats the last mask access on its RAM during a core
+  reset, and raises the mask done signal once, two cycles after the reset. The done pulse arrives while a
+  request taken in the first ready cycle is still in its check step, so it is ignored, and the read in
+  ``reset_core`` returns the right words. The repeated access is a read, or a write of the last requested
+  pair. That pair already holds its data unless the reset met the cycle in which the pair was requested,
+  and only then does the mutant write a pair that the RTL does not. Both leave a leading part of the cut
+  write, which is all that the interface says. A trial cut an eight-word mask write at each of 20 cycle
+  offsets after its last beat. Both designs left a leading part at every offset, and the mutant was one
+  pair ahead at three of them. The mutant cannot be caught until the interface says which pair a reset at
+  a given cycle leaves.
+- ``~load`` inverted in ``buffer_full & ~load`` of the key-equation solver keeps the input buffer full for
+  one cycle after a load, and empties a buffer that holds a waiting set. Both need a syndrome set to
+  arrive within 32 cycles of the one before. The syndrome unit gives a set only on the 34th beat after a
+  start beat, one beat a cycle at most, so sets are at least 34 cycles apart for every stream, tap changes
+  included. The mutant cannot be reached from the ports, and only a bench of the solver alone could
+  catch it.
 
 Status
 ------
