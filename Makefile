@@ -69,16 +69,31 @@ $(BUILD_DIR)/15_global_route.odb: $(BUILD_DIR)/14_hold_repair.odb $(FLOW_DIR)/li
 $(BUILD_DIR)/16_detail_route.odb: $(BUILD_DIR)/15_global_route.odb $(FLOW_DIR)/lib/detail_route.tcl
 $(BUILD_DIR)/17_fill.odb: $(BUILD_DIR)/16_detail_route.odb $(FLOW_DIR)/lib/fill.tcl
 
-# HOLD ECO
-# Hold misses that routing leaves are mended on the routed database with delay cells, timed at FF on
-# parasitics extracted in a session of their own.
+# ROUTED ECO
+# Slew, setup and the hold misses that routing leaves are mended on the routed database. Every stage after
+# routing times on parasitics written out and read back, as sign-off reads them, and hold at FF is found in a
+# session with only the FF views loaded.
 ECO_SPEF = $(BUILD_DIR)/17_fill.spef
-export ECO_SPEF
+HOLD_ENDPOINTS = $(BUILD_DIR)/17_hold_endpoints.txt
+export ECO_SPEF HOLD_ENDPOINTS
 
-$(ECO_SPEF): $(BUILD_DIR)/17_fill.odb $(FLOW_DIR)/lib/extract.tcl
-	$(OPENROAD) -log $(BUILD_DIR)/logs/17_extract.log $(FLOW_DIR)/lib/extract.tcl
+$(BUILD_DIR)/%.spef: $(BUILD_DIR)/%.odb $(FLOW_DIR)/lib/extract.tcl
+	EXTRACT_STAGE=$* $(OPENROAD) -log $(BUILD_DIR)/logs/$*_extract.log $(FLOW_DIR)/lib/extract.tcl
 
-$(BUILD_DIR)/18_eco.odb: $(BUILD_DIR)/17_fill.odb $(ECO_SPEF) $(FLOW_DIR)/lib/routed_eco.tcl
+$(HOLD_ENDPOINTS): $(BUILD_DIR)/17_fill.odb $(ECO_SPEF) $(FLOW_DIR)/lib/hold_endpoints.tcl
+	$(OPENROAD) -log $(BUILD_DIR)/logs/17_hold_endpoints.log $(FLOW_DIR)/lib/hold_endpoints.tcl
+
+$(BUILD_DIR)/18_eco.odb: $(BUILD_DIR)/17_fill.odb $(ECO_SPEF) $(HOLD_ENDPOINTS) $(FLOW_DIR)/lib/routed_eco.tcl
+
+# FINAL TIMING
+# Setup and hold of the routed database in each mode at SS and FF, one session each, for the runs table.
+FINAL_REPORTS = $(foreach mode,func scan_shift,$(foreach corner,SS FF,$(BUILD_DIR)/reports/19_$(mode)_$(corner).txt))
+.PHONY: final-reports
+final-reports: $(FINAL_REPORTS)
+
+$(FINAL_REPORTS): $(BUILD_DIR)/reports/19_%.txt: $(BUILD_DIR)/18_eco.spef $(FLOW_DIR)/lib/final_report.tcl
+	REPORT_MODE=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*) REPORT_CORNER=$(lastword $(subst _, ,$*)) \
+	  $(OPENROAD) -log $(BUILD_DIR)/logs/19_$*.log $(FLOW_DIR)/lib/final_report.tcl
 
 $(BUILD_DIR)/$(DESIGN).gds: $(BUILD_DIR)/18_eco.odb $(FLOW_DIR)/lib/gds.tcl $(FLOW_DIR)/lib/gds.py
 	$(OPENROAD) -log $(BUILD_DIR)/logs/19_gds.log $(FLOW_DIR)/lib/gds.tcl
@@ -265,13 +280,14 @@ ci:
 # SIGN-OFF
 # From an empty build folder this rebuilds the tile to GDS and its hand-off views, then runs the sign-off
 # command and the project's own checks on the routed database. Every check runs even after one has failed,
-# and the target fails if any did.
+# and the target fails if any did. SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS = scan-check scan-check-fault reset-check reset-check-fault clock-report test-clock-report \
   hold-buffer-share test-hold-buffer-share slvt-share test-slvt-share check-floorplan test-check-floorplan
 .PHONY: signoff
-signoff: gds views
+signoff: gds views final-reports
 	status=0; \
-	$(RUN) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(RUN) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) $$check SCAN_DB=$(ROUTED) CHECKED=$(ROUTED) || { echo "FAILED $$check"; status=1; }; \
 	done; \

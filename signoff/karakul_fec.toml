@@ -40,6 +40,11 @@ modes = ["func"]
 output_ns = [0.0, 0.4]
 
 [[timing.port]]
+name = "scan_en"
+modes = ["scan_shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
 name = "rx_data*"
 modes = ["scan_shift"]
 input_ns = [0.0, 0.6]
@@ -61,6 +66,12 @@ scheme = "reset"
 from = ["core_rst_n", "rx_rst_n*", "tx_rst_n"]
 modes = ["func"]
 reason = "outside reset pins, each synchronized into its own domain by two flops"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx_rst_n*", "tx_rst_n"]
+modes = ["scan_shift"]
+reason = "test_mode drives each domain's reset straight from its pin, which the tester holds inactive while it shifts and captures"
 
 [[crossing]]
 scheme = "synchroniser"

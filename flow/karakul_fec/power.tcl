@@ -13,6 +13,17 @@ foreach layer {M5 M6 M7 M8 M9} strap [list $m5_strap $m6_strap $m7_strap $m8_str
   add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] \
     -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] -offset [dict get $strap offset]
 }
+
+# NORTH EDGE
+# The periodic M8 straps end about 18 um short of the north edge, where the deskew RAMs break the lower
+# straps, and the top row between them dropped 2.9% of VDD. One more strap closes the north edge.
+set core [[ord::get_db_block] getCoreArea]
+set core_height [expr {double([$core dy]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+set north_offset [expr {$core_height - [dict get $m8_strap offset] - 2 * [dict get $m8_strap width] \
+  - [dict get $m8_strap spacing]}]
+add_pdn_stripe -grid core -layer M8 -width [dict get $m8_strap width] -spacing [dict get $m8_strap spacing] \
+  -pitch [dict get $m8_strap pitch] -offset $north_offset -number_of_straps 1
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

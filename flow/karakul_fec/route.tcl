@@ -12,3 +12,8 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 # GDS
 # The kit ships no layout for its SRAM and register file models, so those cells stay empty in the GDS.
 set gds_empty_cells {fakeram.*|fakeregfile.*}
+
+# ROUTED ECO
+set eco_hold_margin_ps 2                ;# endpoints below this at FF get a delay cell
+set eco_hold_cell HB1xp67_ASAP7_75t_L
+set eco_hold_setup_room_ps 60

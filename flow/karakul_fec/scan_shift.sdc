@@ -10,9 +10,15 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # TEST CONTROLS
-# Shifting holds scan_en high, which opens every clock gate, and test_mode high, which drives each reset from its pin.
-set_case_analysis 1 [get_ports scan_en]
+# test_mode is held high, which drives each reset from its pin. scan_en is left free and timed against every
+# chain clock like a scan input, so the step between shift and capture is checked at each of its scan and clock
+# gate enables.
 set_case_analysis 1 [get_ports test_mode]
+foreach clock {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk} {
+  set arrival [at_mean_arrival $clock]
+  set_input_delay {*}$arrival -max 4000 -add_delay [get_ports scan_en]
+  set_input_delay {*}$arrival -min 0 -add_delay [get_ports scan_en]
+}
 
 # BOUNDARY
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

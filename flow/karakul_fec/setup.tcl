@@ -26,7 +26,7 @@ set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN
 
 # FLOORPLAN
 set core_utilization 0.52                 ;# cells with taps plus macros, over the core
-set growth_after_synthesis 0.10           ;# repair, tree and hold buffers still to come
+set growth_after_synthesis 0.05           ;# repair, tree and hold buffers still to come, 5% in run P8
 set aspect_ratio 1.0
 set core_margin 2.16
 set placement_grid_x 0.432                ;# eight sites and nine M5 tracks
@@ -56,6 +56,7 @@ set pin_layer_vertical M5
 set place_density 0.60
 set setup_margin_ps 0
 set max_repair_utilization 70
+set repair_slew_margin 10                 ;# percent
 
 # ROUTING LAYERS
 set signal_layers {M2 M7}

@@ -81,18 +81,27 @@ proc restrict_cells {} {
 }
 
 # A constraint that names nothing stops the flow, because it would silently leave paths untimed.
-proc read_constraints {} {
+proc read_constraints {{mode func}} {
   global platform_dir block_dir signal_layers clock_layers
   sta::redirect_string_begin
-  read_sdc $block_dir/func.sdc
+  read_sdc $block_dir/$mode.sdc
   set messages [sta::redirect_string_end]
   puts -nonewline $messages
   if {[regexp {\[WARNING STA-\d+\][^\n]* not found} $messages]} {
-    error "func.sdc names objects that do not exist"
+    error "$mode.sdc names objects that do not exist"
   }
   source $platform_dir/setRC.tcl
   set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers 1]
   source $block_dir/clock.tcl
+}
+
+# Hold repair times the shift paths with the functional clocks, since a hold check does not depend on the
+# period. scan_en is freed and given the early arrival of the shift mode against every chain clock.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  foreach clock {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk} {
+    set_input_delay {*}[at_mean_arrival $clock] -min 0 -add_delay [get_ports scan_en]
+  }
 }
 
 proc open_stage {stage} {

@@ -10,7 +10,7 @@ save_stage 16_detail_route
 
 # SETUP AT SS
 # Extraction comes after the save, because it drops the router's patches from the session.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_extraction $build_dir/16_detail_route.spef
 set report $build_dir/reports/16_detail_route.txt
 set handle [open $report w]
 puts $handle [clock_summary]

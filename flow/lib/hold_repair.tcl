@@ -15,9 +15,8 @@ read_constraints
 unset_dont_use [get_lib_cells $hold_cells]
 estimate_parasitics -placement
 
-# Shift paths are repaired in the same pass, so scan_en is freed to time every scan input for hold. A hold
-# check does not depend on the period, so the functional clocks serve for shifting.
-unset_case_analysis [get_ports scan_en]
+# Shift paths and the scan enables are repaired in the same pass.
+free_scan_enable
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $max_repair_utilization
 set_case_analysis 0 [get_ports scan_en]
 

@@ -27,26 +27,35 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# TIE CELLS
-# Synthesis leaves one tie cell of each value for the whole tile, and the low one drives 264 pins from the
-# deskew RAMs in the northwest to the Chien search in the east with a slew near 2 ns. Each load gets its own.
-foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
-  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
-  repair_tie_fanout $library/$cell/$port
-}
-
-# SLEW AND CAPACITANCE AT SS
-repair_design -max_utilization $max_repair_utilization
+# SLEW, CAPACITANCE AND SETUP AT SS
+# Repair at placement leaves the long scan_en branches a few ps under the limit, and routing took 12 of them
+# over it by up to 7 ps, so the routed repair keeps a margin.
+unset_case_analysis [get_ports scan_en]
+repair_design -max_utilization $max_repair_utilization -slew_margin $repair_slew_margin
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $max_repair_utilization
 
 # HOLD AT FF
-# Two shift paths between neighbouring FIFO flops missed hold at FF by 2.1 and 0.4 ps after routing, in
-# both modes. Each scan input gets one delay cell, about 15 ps at FF.
-set eco_hold_cell HB1xp67_ASAP7_75t_L
+# The endpoints that missed hold at FF on the same parasitics each get one delay cell ahead of them (about
+# 15 ps at FF), where the SS setup slack leaves room for one (about 40 ps at SS).
 unset_dont_use [get_lib_cells */$eco_hold_cell]
-foreach pin {tx_fifo.entries[5].data[81]_reg/SI tx_fifo.entries[15].data[153]_reg/SI} index {1 2} {
-  insert_buffer -load_pins [get_pins $pin] -buffer_cell [get_lib_cells */$eco_hold_cell] \
+set handle [open $::env(HOLD_ENDPOINTS) r]
+set hold_pins [lsearch -all -inline -not [split [read $handle] \n] {}]
+close $handle
+set index 0
+foreach line $hold_pins {
+  lassign $line pin_name hold_slack
+  set pin [get_pins $pin_name]
+  set setup_slack [get_property $pin slack_max]
+  if {$setup_slack < $eco_hold_setup_room_ps} {
+    puts "routed ECO: $pin_name keeps its hold miss of $hold_slack ps, setup slack $setup_slack ps"
+    continue
+  }
+  incr index
+  insert_buffer -load_pins $pin -buffer_cell [get_lib_cells */$eco_hold_cell] \
     -buffer_name eco_hold_$index -net_name eco_hold_$index
 }
+puts "routed ECO: $index delay cells for hold"
 
 # LEGALIZATION
 # Only new and resized cells move, so the routes of the other nets stay as they are.

@@ -38,6 +38,15 @@ read_slang -D SYNTHESIS --top $design_top -G CHIEN_POSITIONS=$chien_positions --
   --unroll-limit=10000000 {*}[expr {$by_unit ? "--keep-hierarchy" : ""}] {*}$::env(RTL_FILES)
 hierarchy -check -top $design_top
 
+# REGISTER ARRAYS
+# Arrays of registers become flops before the generic passes. Left to them, the words of an array that is
+# written in parallel (the Chien location slots, the synchronizer stages) merge into one wide word, whose bits
+# are all named after word 0 and no longer pair with the RTL's registers.
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # GENERIC SYNTHESIS
 if {$by_unit} {
   synth -top $design_top -noabc
@@ -74,7 +83,7 @@ abc {*}$liberty_args {*}$dont_use -constr $constraints -D $synth_period_ps
 opt_clean -purge
 
 # TIES AND CLEANUP
-hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$flavor H -locell TIELOx1_ASAP7_75t_$flavor L
+hilomap -hicell TIEHIx1_ASAP7_75t_$flavor H -locell TIELOx1_ASAP7_75t_$flavor L
 splitnets
 insbuf -buf BUFx2_ASAP7_75t_$flavor A Y
 opt_clean -purge
