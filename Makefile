@@ -105,19 +105,23 @@ gds: $(BUILD_DIR)/$(DESIGN).gds
 
 # HAND-OFF VIEWS
 # The abstract, both netlists and the parasitics are written in one session. Each corner's timing model then
-# comes from a session of its own that reads those parasitics.
+# comes from a session of its own that reads those parasitics, and each mode's constraints from a session with
+# every corner, in which the port budgets are resolved to a register clock pin.
 VIEWS_DB ?= $(BUILD_DIR)/18_eco.odb
 VIEWS_DIR ?= $(BUILD_DIR)/views
 VIEWS_CORNERS = SS TT FF
+VIEWS_MODES = $(basename $(notdir $(wildcard $(FLOW_DIR)/$(DESIGN)/*.sdc)))
 VIEWS_LAYOUT = $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v _power.v .spef)
 VIEWS_MODELS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+VIEWS_CONSTRAINTS = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(mode).sdc)
+VIEWS_OFFSETS = $(VIEWS_DIR)/$(DESIGN)_offsets.rst
 # With VIEWS_ESTIMATED=1 the parasitics are estimated from placement, so that the scripts can be tried on a
 # database that is not routed yet. Such views are never handed off.
 VIEWS_ESTIMATED ?= 0
-export VIEWS_DB VIEWS_DIR VIEWS_ESTIMATED
+export VIEWS_DB VIEWS_DIR VIEWS_ESTIMATED VIEWS_CORNERS
 
-.PHONY: views
-views: $(VIEWS_LAYOUT) $(VIEWS_MODELS) $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/scan_shift.sdc
+.PHONY: views check-views test-check-views
+views: $(VIEWS_LAYOUT) $(VIEWS_MODELS) $(VIEWS_CONSTRAINTS) $(VIEWS_OFFSETS)
 
 $(VIEWS_LAYOUT) &: $(VIEWS_DB) $(FLOW_DIR)/lib/views.tcl $(FLOW_DIR)/lib/common.tcl $(BLOCK_FILES)
 	mkdir -p $(VIEWS_DIR)/logs
@@ -126,9 +130,26 @@ $(VIEWS_LAYOUT) &: $(VIEWS_DB) $(FLOW_DIR)/lib/views.tcl $(FLOW_DIR)/lib/common.
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN).spef $(FLOW_DIR)/lib/timing_model.tcl
 	VIEWS_CORNER=$* $(OPENROAD) -log $(VIEWS_DIR)/logs/timing_model_$*.log $(FLOW_DIR)/lib/timing_model.tcl
 
-$(VIEWS_DIR)/%.sdc: $(FLOW_DIR)/$(DESIGN)/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
+$(VIEWS_DIR)/%.sdc: $(FLOW_DIR)/$(DESIGN)/%.sdc $(VIEWS_DIR)/$(DESIGN).spef $(FLOW_DIR)/lib/views_sdc.tcl
+	VIEWS_MODE=$* $(OPENROAD) -log $(VIEWS_DIR)/logs/sdc_$*.log $(FLOW_DIR)/lib/views_sdc.tcl
+
+$(VIEWS_OFFSETS): $(VIEWS_DB) scripts/clock_report.py scripts/clock_report.tcl $(FLOW_DIR)/lib/common.tcl $(BLOCK_FILES)
+	mkdir -p $(VIEWS_DIR)/logs
+	$(RUN) python3 scripts/clock_report.py --offsets $(VIEWS_DB) $@ > $(VIEWS_DIR)/logs/offsets.log
+
+check-views: $(VIEWS_LAYOUT) $(VIEWS_MODELS) $(VIEWS_CONSTRAINTS)
+	$(RUN) python3 scripts/check_views.py $(VIEWS_DIR) $(VIEWS_DB)
+
+# The case moves a pin in the abstract, gives the FF model the SS arcs, makes a mode's constraints source the
+# sign-off helper and drops another's output delays. Each finding is required, and a crash is none of them.
+SPOILED_VIEWS = $(VIEWS_DIR)_spoiled
+test-check-views: $(VIEWS_LAYOUT) $(VIEWS_MODELS) $(VIEWS_CONSTRAINTS)
+	$(RUN) python3 tests/cases/spoiled_views.py $(VIEWS_DIR) $(SPOILED_VIEWS)
+	$(RUN) python3 scripts/check_views.py $(SPOILED_VIEWS) $(VIEWS_DB) > $(SPOILED_VIEWS).txt; test $$? -eq 1
+	grep "FAIL LEF pin cfg_in_valid" $(SPOILED_VIEWS).txt
+	grep -m 1 "FAIL FF model .* differs" $(SPOILED_VIEWS).txt
+	grep "FAIL scan_shift.sdc sources /opt/signoff/sdc.tcl" $(SPOILED_VIEWS).txt
+	grep "FAIL func.sdc leaves .* endpoints unconstrained" $(SPOILED_VIEWS).txt
 
 # CHECKS ON THE ROUTED DESIGN
 # Each takes the filled layout unless ROUTED names another database, such as the one after the tree.
@@ -283,7 +304,8 @@ ci:
 # and the target fails if any did. SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS = scan-check scan-check-fault reset-check reset-check-fault clock-report test-clock-report \
-  hold-buffer-share test-hold-buffer-share slvt-share test-slvt-share check-floorplan test-check-floorplan
+  hold-buffer-share test-hold-buffer-share slvt-share test-slvt-share check-floorplan test-check-floorplan \
+  check-views test-check-views
 .PHONY: signoff
 signoff: gds views final-reports
 	status=0; \

@@ -8,8 +8,8 @@ ports and registers are in the Karakul-FEC interface, and the structure in the K
 Hand-off views
 --------------
 
-``make gds views`` builds every view from the routed database. Nothing below is committed, since the
-views follow from the scripts.
+``make gds views`` builds every view from the routed database, and ``make check-views`` holds the views
+to that database. Nothing below is committed, since the views follow from the scripts.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +25,7 @@ views follow from the scripts.
      - pins and obstructions on M1 to M7, supply pins on M8 and M9
    * - timing models
      - ``views/karakul_fec_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - one session per corner, from the extracted parasitics, without port drivers
+     - one session per corner, from the extracted parasitics, without port drivers or loads
    * - netlist
      - ``views/karakul_fec.v``, ``views/karakul_fec_power.v``
      - without fill and tap cells, the second with supply connections
@@ -34,13 +34,65 @@ views follow from the scripts.
      - extracted with the platform's rules, one set for all corners
    * - constraints
      - ``views/func.sdc``, ``views/scan_shift.sdc``
-     - copies of the block constraints, in ps and fF
+     - the block constraints of each mode as resolved on the routed database, in ps and fF
+   * - clock offsets
+     - ``views/karakul_fec_offsets.rst``
+     - every scheduled SRAM clock offset, with the paths it serves (see Clocks)
 
-The constraints source ``/opt/signoff/sdc.tcl`` from the installed sign-off command for the port delays,
-which count from the mean clock arrival at the port registers once the tree is built. A chip flow
-without that command must replace those lines by delays with ``-reference_pin``. The timing models carry
-the cell and wire delays of their corner, but no derate, port delay or clock source latency. Each one
-gives the whole cell area of the tile as its area, not the outline.
+The block constraints count their port delays from the mean clock arrival at the registers, which the
+installed sign-off command computes for them. The constraint views need no such help. Each one is written
+by ``write_sdc`` from a session that loads SS, TT and FF with the extracted parasitics and reads the mode's
+block constraints, so every port delay carries a ``-reference_pin`` on one register clock pin of its
+clock. That register is the one nearest the mean arrival at all three corners, and on run P8 each one
+was within 0.2 ps of its mean at every corner. It changes with each routed run, so the constraint views go
+only with the netlist and parasitics of the same run. The views keep the block's port driver
+(``BUFx4_ASAP7_75t_R``) and its 10 fF output load. They lose the comments, and the reason for each
+exception is given in the block constraints.
+
+The timing models carry the cell and wire delays of their corner, but no derate, port delay, port load or
+clock source latency. A clock-to-output arc is taken with no load on the port and grows along its own
+load table. Each model gives the whole cell area of the tile as its area, not the outline.
+
+Checking the views
+~~~~~~~~~~~~~~~~~~
+
+``make check-views`` fails on any of these differences from the routed database:
+
+- the abstract's outline, or the name, direction, layer or rectangles of any pin;
+- a port missing from a timing model, or a model pin that the database lacks;
+- a setup, hold or clock-to-output value in a timing model that is more than 3 ps from the block's own
+  timing at that corner;
+- a constraint view that sources or names a file, holds a command that the check does not know, reads
+  with a warning in OpenSTA against the netlist view, or leaves an endpoint unconstrained.
+
+The block's own timing comes from a session of one corner on the routed database with the parasitics
+view, in the conditions of the model: func mode with no port delay, load, driver, derate or uncertainty.
+It is taken at three ports of each bus (the first, middle and last bit) and at each single data port.
+Clock pins, ports under case analysis and the reset pins are left out, because a reset pin's arc is the
+bound of an exception rather than a register check. ``make test-check-views`` gives the check a copy of
+the views with a pin moved, the SS arcs in the FF model, a constraint view that sources the sign-off
+command's helper and one without the transmit output delays, and requires each finding.
+
+On run P8 the check passed with 502 pins in the abstract and 42 ports timed at each corner, where the
+models and the block agreed to within 0.01 ps. Both constraint views read cleanly and left no endpoint
+unconstrained. The check's first run, on models written with the 10 fF output load still in place, found
+every clock-to-output arc late:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock-to-output arcs, model less block
+     - After the loads were cleared
+   * - SS
+     - +22.6 to +29.6 ps
+     - 0.0 ps
+   * - TT
+     - +16.1 to +19.2 ps
+     - 0.0 ps
+   * - FF
+     - +12.1 to +13.8 ps
+     - 0.0 ps
 
 Outline and pins
 ----------------
@@ -77,17 +129,67 @@ Clocks
 ``core_clk`` must arrive at the pin near the southwest corner, where the spine leaf lands. The tile's
 tree takes it from there to every core register, and its insertion delay at SS is held at 350 ps or less
 so that neighbouring tiles on the same spine see the same latency. The receive and transmit clocks have
-local trees near the north edge. The SRAM clock pins are tapped early on purpose, and the table of those
-offsets, with the path that each serves and its slack at SS and FF, is written by ``make clock-report``.
+local trees near the north edge.
 
 Every clock is asynchronous to the others, and every crossing is inside the tile, so the chip needs no
 timing exception between the tile's clocks.
+
+Scheduled clock offsets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM clock pins on ``core_clk`` are clocked early on purpose, because the mask reads feed the
+outgoing symbol register, the deskew reads the lane mux and the log reads the read-back register, each in
+the same cycle. The tree builds these offsets itself. Every SRAM clock pin gets a leaf buffer of its own
+beside it, fed from the nearest trunk or node net that arrives early enough, and delay cells then bring
+the pin to 70 ps ahead of the register target. The clock tree stage stops if an offset falls outside 0
+to 100 ps. The write clocks of the deskew register files are lane clocks and carry no offset.
+
+``make views`` writes the offset table of the routed database. For every SRAM clock pin on ``core_clk``
+it gives the offset at SS and at FF, taken against the mean late arrival of the core registers that write
+or read that SRAM. It also gives the worst setup path at SS and the worst hold path at FF among the paths
+that the pin launches or captures, with both ends and the slack. Each corner is timed in a session of its
+own on parasitics that are extracted, written to SPEF and read back, with the func constraints and their
+derates. Run P8 gave these figures, which the release run will replace:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run P8
+     - Where
+   * - offset at SS
+     - 58.6 to 75.5 ps early
+     - ``injector.masks[4]`` to ``analyzer.logger_unit.log_half[0]``
+   * - offset at FF
+     - 28.5 to 48.7 ps early
+     - ``injector.masks[1]`` to ``analyzer.logger_unit.log_half[0]``
+   * - worst setup slack at SS
+     - +280.2 ps
+     - deskew read of lane 0 into ``aligned_data[150]_reg``
+   * - worst hold slack at FF
+     - +17.8 ps
+     - write data of ``analyzer.logger_unit.log_half[1]`` from ``entry_positions[138]_reg``
+
+The offsets lie inside the tile and the timing models include them, so the chip adds no constraint for
+them. The chip must keep what they were balanced for:
+
+- The tile is placed as a hard block, so the chip's clock tools never rebuild or resize its tree, with
+  the SRAM taps and their delay cells.
+- The tile's netlist is timed with propagated clocks, as the constraint views set them. With an ideal
+  ``core_clk`` inside the tile the offsets vanish, and the SRAM paths show slacks that the tile does not
+  have.
+- Flat timing at the top reads hold inside a block a few ps worse than the block alone. The smallest hold
+  slack on an offset path is the margin for that, and a chip that adds hold uncertainty beyond the tile's
+  10 ps must check it against that figure.
 
 Test
 ----
 
 All flops are in 16 scan chains, each in one clock domain. ``scan_en`` high shifts and ``test_mode``
 high drives every reset from its pin. SDFH scan flops have only an inverted output, so most chains invert.
+The shift mode times ``scan_en`` like a scan input, with at most 4 ns of input delay and at least 0 ns
+against the mean register clock of each chain clock, so the chip's test controller must meet that window
+at the tile's pin. ``test_mode`` is held static.
 
 .. list-table::
    :header-rows: 1

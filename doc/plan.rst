@@ -408,6 +408,12 @@ core area, the core needs 17,444 / 0.52 = 33,546 um2, which is 183 um on a side.
 (aspect ratio 1.0), which gives 51% at the estimate and leaves room for the count to grow by 2%. The
 outline is set again from the first synthesis, and the positions below scale with it.
 
+At RTL freeze the routed run P8 held 12,314.7 um2 of standard cells with taps, so 52% with the macros
+asks for a core of 37,997 um2, about 194.9 um square. The flow derives it from each synthesis: the mapped
+cell area plus the scan twins of every flop, 5% more for repair, tree and hold buffers (what P8 added after
+synthesis), the taps, and the macros, all over 0.52. The frozen RTL gives a core of 193.54 x 196.56 um and,
+with the 2.16 um margin, a die of 197.86 x 200.88 um (39,746 um2).
+
 Macros
 ~~~~~~
 
@@ -664,12 +670,16 @@ supply pins are the M9 straps, and signals stay on M1 to M7. M5 straps cross eve
      - 0.288
      - 5.4
      - horizontal
+   * - M7
+     - 0.544
+     - 21.6
+     - vertical
    * - M8
-     - 1.0
-     - 10.8
+     - 1.6
+     - 21.6, and one more pair 4 um below the north edge
      - horizontal
    * - M9
-     - 1.0
+     - 1.6
      - 21.6
      - vertical
 
@@ -707,7 +717,9 @@ Scan
 
 Scan is full. Mux-D scan flops are swapped in at synthesis and the chains are stitched after placement,
 each chain within one clock domain, so no lockup latches or clock muxes are needed. ``scan_en`` is the
-test enable of every clock gate, and ``test_mode`` bypasses the reset synchronizers.
+test enable of every clock gate, and ``test_mode`` bypasses the reset synchronizers. While shifting,
+``scan_en`` is timed like a scan input, 4 ns before and 0 ns after the mean register clock of each chain
+clock, so the change between shift and capture is checked at every scan and clock-gate enable.
 
 .. list-table::
    :header-rows: 1

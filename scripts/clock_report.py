@@ -53,10 +53,48 @@ def table(title, header, rows):
     return "\n".join(lines) + "\n"
 
 
+def slack(entry, corner, kind):
+    return number(entry[corner]["paths"][kind][2]) if corner in entry else "none"
+
+
+def worst(paths, kinds):
+    found = [paths[kind] for kind in kinds if paths[kind][2]]
+    return min(found, key=lambda path: float(path[2])) if found else None
+
+
+def offset_table(database, kinds, offset_data):
+    if not offset_data:
+        cannot_run("no macro clock pin on core_clk with core registers beside it")
+    rows = []
+    for pin, entry in sorted(offset_data.items()):
+        if not all(corner in entry for corner in CORNERS):
+            cannot_run(f"{pin} has no offset at one of {', '.join(CORNERS)}")
+        setup = worst(entry["SS"]["paths"], ("read_setup", "write_setup"))
+        hold = worst(entry["FF"]["paths"], ("read_hold", "write_hold"))
+        if setup is None or hold is None:
+            cannot_run(f"{pin} serves no timed path")
+        rows.append([f"``{pin}``", f"{entry['SS']['offset']:.1f}", f"{entry['FF']['offset']:.1f}",
+                     f"``{setup[0]}`` to ``{setup[1]}``", number(setup[2]),
+                     f"``{hold[0]}`` to ``{hold[1]}``", number(hold[2])])
+    text = "Karakul-FEC scheduled clock offsets\n===================================\n\n"
+    text += (f"Database ``{database}``, parasitics {' and '.join(sorted(kinds))}, one corner a session. An offset "
+             "is how early the SRAM clock pin sees the rising edge of core_clk, against the mean late arrival of "
+             "the core registers that write or read that SRAM, in ps. The paths are the worst setup path at SS and "
+             "the worst hold path at FF that the pin launches or captures, with their slack in ps.\n\n")
+    text += table("Scheduled clock offsets",
+                  ["Clock pin", "Offset SS", "Offset FF", "Worst setup path", "Setup slack SS", "Worst hold path",
+                   "Hold slack FF"], rows)
+    return text
+
+
 def main():
-    if len(sys.argv) != 3:
-        cannot_run("usage: clock_report.py DATABASE REPORT.rst")
-    database, report_path = sys.argv[1], sys.argv[2]
+    arguments = sys.argv[1:]
+    offsets_only = arguments[:1] == ["--offsets"]
+    if offsets_only:
+        arguments = arguments[1:]
+    if len(arguments) != 2:
+        cannot_run("usage: clock_report.py [--offsets] DATABASE REPORT.rst")
+    database, report_path = arguments
 
     insertion_rows = []
     offset_data = {}
@@ -76,26 +114,33 @@ def main():
                             f"({earliest[0]} to {latest[0]})")
         if not offsets:
             failures.append(f"no macro clock pin on core_clk found at {corner}")
-        for pin, early, late, mean, count, read_end, read_setup, read_hold, write_end, write_setup, write_hold in offsets:
+        for pin, early, late, mean, count, *fields in offsets:
             if not mean:
                 failures.append(f"{pin} exchanges data with no core register at {corner}")
                 continue
             offset = float(mean) - float(late)
             if not 0.0 <= offset <= OFFSET_MAX_PS:
                 failures.append(f"{pin} is clocked {offset:.1f} ps early at {corner}, outside 0 to {OFFSET_MAX_PS:.0f} ps")
-            entry = offset_data.setdefault(pin, {"registers": count, "read": read_end, "write": write_end})
-            entry[corner] = {"offset": offset, "read_setup": read_setup, "read_hold": read_hold,
-                             "write_setup": write_setup, "write_hold": write_hold}
+            paths = {kind: fields[3 * index:3 * index + 3]
+                     for index, kind in enumerate(("read_setup", "read_hold", "write_setup", "write_hold"))}
+            entry = offset_data.setdefault(pin, {"registers": count, "read": paths["read_setup"][1]})
+            entry[corner] = {"offset": offset, "paths": paths}
+
+    if offsets_only:
+        text = offset_table(database, kinds, offset_data)
+        with open(report_path, "w") as handle:
+            handle.write(text)
+        print(text)
+        return
 
     offset_rows = []
     for pin, entry in sorted(offset_data.items()):
-        slow = entry.get("SS", {})
-        fast = entry.get("FF", {})
         offset_rows.append([
             f"``{pin}``",
-            number(slow.get("offset")), number(fast.get("offset")),
-            f"read into ``{entry['read']}``", number(slow.get("read_setup")), number(fast.get("read_hold")),
-            f"write from {entry['registers']} registers", number(slow.get("write_setup")), number(fast.get("write_hold")),
+            number(entry.get("SS", {}).get("offset")), number(entry.get("FF", {}).get("offset")),
+            f"read into ``{entry['read']}``", slack(entry, "SS", "read_setup"), slack(entry, "FF", "read_hold"),
+            f"write from {entry['registers']} registers", slack(entry, "SS", "write_setup"),
+            slack(entry, "FF", "write_hold"),
         ])
 
     text = "Clock report\n============\n\n"

@@ -50,16 +50,16 @@ proc is_macro {inst} {
   return [[[sta::sta_to_db_inst $inst] getMaster] isBlock]
 }
 
+# The worst path of the core clock, with both its ends and its slack. Write paths of a two-clock macro on a
+# lane clock are left out, since the core clock's offset does not serve them.
 proc worst_path {args} {
-  sta::redirect_string_begin
-  report_checks {*}$args -group_path_count 1 -format end -digits 1
-  set report [sta::redirect_string_end]
-  foreach line [split $report \n] {
-    if {[regexp {^(\S+) \((\S+)\)\s+\S+\s+\S+\s+(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> pin cell slack]} {
-      return [list $pin $slack]
-    }
+  global clock_name
+  foreach path [find_timing_paths {*}$args -group_path_count 1 -sort_by_slack] {
+    if {[get_name [get_property $path endpoint_clock]] ne $clock_name} continue
+    return [list [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+      [format %.1f [get_property $path slack]]]
   }
-  return [list none ""]
+  return [list none none ""]
 }
 
 # REGISTER SINKS
@@ -107,11 +107,10 @@ foreach inst [get_cells *] {
       }
     }
     set mean [expr {[llength $times] ? [tcl::mathop::+ {*}$times] / [llength $times] : ""}]
-    lassign [worst_path -from $pin -path_delay max] read_end read_setup
-    lassign [worst_path -from $pin -path_delay min] read_hold_end read_hold
-    lassign [worst_path -to $inputs -path_delay max] write_end write_setup
-    lassign [worst_path -to $inputs -path_delay min] write_hold_end write_hold
-    puts [join [list offset [get_full_name $pin] [format %.2f $early] [format %.2f $late] $mean [llength $times] \
-      $read_end $read_setup $read_hold $write_hold_end $write_setup $write_hold] \t]
+    set paths [concat \
+      [worst_path -from $pin -path_delay max] [worst_path -from $pin -path_delay min] \
+      [worst_path -to $inputs -path_delay max] [worst_path -to $inputs -path_delay min]]
+    puts [join [concat [list offset [get_full_name $pin] [format %.2f $early] [format %.2f $late] $mean [llength $times]] \
+      $paths] \t]
   }
 }

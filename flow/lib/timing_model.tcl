@@ -8,11 +8,15 @@ set corner $::env(VIEWS_CORNER)
 read_corner_libraries $corner
 read_db $::env(VIEWS_DB)
 
-# PARASITICS AND CONSTRAINTS
-read_spef $views_dir/$design.spef
+# CONSTRAINTS AND PARASITICS
+# The output loads are cleared before the parasitics are read. With the SDC's 10 fF in place, every
+# clock-to-output arc carried that load as well as its own load table (up to 30 ps late at SS on run P8),
+# although write_timing_model sets the loads aside.
 set ::clock_tree_built 1
 set ::timing_model_view 1               ;# func.sdc then sets no port drivers
 read_constraints
+set_load 0 [all_outputs]
+read_spef $views_dir/$design.spef
 set_propagated_clock [all_clocks]
 
 # TIMING MODEL
