@@ -110,6 +110,11 @@ foreach gate [$block getInsts] {
   $gate swapMaster $gate_master
   set branch [[$gate findITerm GCLK] getNet]
   set registers [loads_of $branch]
+  foreach load $registers {
+    if {![is_register_clock $load]} {
+      error "[$gate getName] drives [[$load getInst] getName], which is no register"
+    }
+  }
   if {![llength $registers]} continue
   set groups [split_pins $registers [expr {int(ceil(double([llength $registers]) / $clock_leaf_size))}]]
   if {[llength $groups] == 1} {

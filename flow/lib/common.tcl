@@ -104,6 +104,18 @@ proc free_scan_enable {} {
   }
 }
 
+# Timing repair before the tree once buffered three gated clock nets as if they carried data, which left
+# 300 registers behind their gate 290 ps later than the rest of the tree. Those nets are held meanwhile.
+proc hold_gated_clocks {hold} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch $hold
+    }
+  }
+}
+
 proc open_stage {stage} {
   global build_dir
   read_libraries

@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/lib/common.tcl
 open_stage 8_scan_stitch
 
 estimate_parasitics -placement
+hold_gated_clocks 1
 
 # FANOUT TREES
 # ABC sizes its fanout trees without wires. The full move sequence stalled on the core reset tree, which every
@@ -18,6 +19,7 @@ report_checks -unconstrained -from [get_ports scan_en] -path_delay max -format e
 set_case_analysis 0 [get_ports scan_en]
 
 repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $max_repair_utilization
+hold_gated_clocks 0
 global_connect
 report_stage 9_repair
 
