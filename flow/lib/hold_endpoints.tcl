@@ -14,7 +14,7 @@ set handle [open $::env(HOLD_ENDPOINTS) w]
 set count 0
 foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin_ps -group_path_count 10000 \
   -endpoint_path_count 1] {
-  puts $handle [format "%s %.1f" [get_full_name [$path pin]] [$path slack]]
+  puts $handle [format "%s %.1f" [get_full_name [$path pin]] [get_property $path slack]]
   incr count
 }
 close $handle

@@ -19,9 +19,12 @@ proc net_pins {} {
   return $pins
 }
 set before [net_pins]
+proc cell_place {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation]]
+}
 set placed_before {}
 foreach inst [$block getInsts] {
-  dict set placed_before [$inst getName] 1
+  dict set placed_before [$inst getName] [cell_place $inst]
 }
 
 remove_fillers
@@ -72,8 +75,8 @@ foreach inst [$block getInsts] {
 }
 
 # ROUTES OF THE CHANGED NETS
-# The router also stops on untouched pins that lose their access beside a new cell (DRT-1231 on a flop's
-# SI in the first try), so every net of a cell that touches a new one is routed again too.
+# The router also stops on untouched pins that lose their access beside a new, resized or moved cell
+# (DRT-1231 on a flop's SI in two runs), so every net of a cell that touches one of those is routed again too.
 set after [net_pins]
 set reroute {}
 foreach net [$block getNets] {
@@ -83,18 +86,21 @@ foreach net [$block getNets] {
   dict set reroute $name $net
 }
 set bucket_size [expr {5 * [$block getDbUnitsPerMicron]}]
-set margin [$block getDbUnitsPerMicron]
 set buckets {}
-set added {}
+set changed_cells {}
 foreach inst [$block getInsts] {
-  if {![dict exists $placed_before [$inst getName]]} {
-    lappend added $inst
+  set name [$inst getName]
+  if {![dict exists $placed_before $name] || [dict get $placed_before $name] ne [cell_place $inst]} {
+    lappend changed_cells $inst
   }
   if {[[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   dict lappend buckets [list [expr {[$box xMin] / $bucket_size}] [expr {[$box yMin] / $bucket_size}]] $inst
 }
-foreach inst $added {
+
+proc neighbour_nets {inst margin} {
+  global buckets bucket_size
+  set nets {}
   set box [$inst getBBox]
   set left [expr {[$box xMin] - $margin}]
   set right [expr {[$box xMax] + $margin}]
@@ -109,23 +115,51 @@ foreach inst $added {
         foreach iterm [$neighbour getITerms] {
           set net [$iterm getNet]
           if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            dict set reroute [$net getName] $net
+            dict set nets [$net getName] $net
           }
         }
       }
     }
   }
+  return $nets
 }
-dict for {name net} $reroute {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+proc destroy_wires {nets} {
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
 }
-set changed [dict size $reroute]
-puts "routed ECO: $changed nets to route again"
+
+set margin [$block getDbUnitsPerMicron]
+foreach inst $changed_cells {
+  set reroute [dict merge $reroute [neighbour_nets $inst $margin]]
+}
+destroy_wires $reroute
+puts "routed ECO: [llength $changed_cells] cells changed, [dict size $reroute] nets to route again"
 global_route -end_incremental -congestion_report_file $build_dir/reports/18_congestion.rpt
-detailed_route -output_drc $build_dir/reports/18_route_drc.rpt -verbose 1
+
+# If a pin still loses its access, the router stops with DRT-1231 and names the pin only in the log. The
+# nets around that pin's cell are then routed again as well, up to three times.
+set attempt 0
+while {[catch {detailed_route -output_drc $build_dir/reports/18_route_drc.rpt -verbose 1} message]} {
+  set handle [open $build_dir/logs/18_eco.log r]
+  set log [read $handle]
+  close $handle
+  set stuck [lindex [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] end]
+  if {[incr attempt] > 3 || $stuck eq ""} {
+    error $message
+  }
+  set inst [$block findInst [file dirname $stuck]]
+  if {$inst eq "NULL"} {
+    error "$message, and its cell [file dirname $stuck] is not in the database"
+  }
+  set nets [neighbour_nets $inst [expr {3 * $margin}]]
+  destroy_wires $nets
+  puts "routed ECO: $stuck had no access point, [dict size $nets] nets around it to route again"
+}
 
 # FILL
 filler_placement [filler_masters]
