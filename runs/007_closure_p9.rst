@@ -1,0 +1,146 @@
+Closure run P9
+==============
+
+Run P9 is the frozen RTL rebuilt from an empty checkout with ``make signoff THREADS=12
+SIGNOFF_ARGS=--record``, with one fix for each class of miss that P8 left. Each fix was judged at
+placement first, on a development build at 8 threads or on copies of its databases.
+
+Fixes by class
+--------------
+
+Outline
+   The locked limits now hold the die to 39,750 um2, 52% of the frozen cell and macro area. P8 had
+   grown 5% from synthesis to routing rather than the 10% that the flow allowed, so the allowance is now
+   5%. The same synthesis gives a core of 193.54 x 196.56 um and a die of 197.86 x 200.88 um
+   (39,746.5 um2), against 196.56 x 198.72 um and 40,786.7 um2 in P8.
+
+Register names (``rtl``)
+   Yosys's memory passes merged the words of register arrays that are written in parallel into one wide
+   word, named after word 0: the Chien location slots became ``slot[0][0]`` to ``slot[0][149]`` and the
+   synchronizer stages ``stage[0][...]``. Synthesis now maps register arrays to flops before its generic
+   passes (``memory_collect``, ``memory_map``), as the RTL reading does, and the slots come out as
+   ``slot[12][2]_reg``. A sign-off run of ``rtl``, ``equiv`` and ``structure`` on the new synthesis netlist
+   found every register paired (the pending row had nothing left to cover), with 7 of 31,933 compare points
+   resting on random cycles.
+
+Slew (``electrical``)
+   Synthesis now gives every constant load a tie cell of its own (``hilomap`` without ``-singleton``, 439
+   cells), so no tie net crosses the tile. The routed ECO repairs slew and capacitance at SS with
+   ``scan_en`` free and a 10% slew margin, on parasitics written out and read back. A 10% margin at
+   placement was tried first and dropped, because its extra buffers on the core reset tree cost setup
+   (-39.0 ps after repair at placement).
+
+Clock pin slew (``clocks``)
+   Leaves hold at most 20 registers instead of 32, since the far registers of 32-register leaves saw 74 ps
+   at TT against 60.
+
+Drop (``ir``)
+   One more M8 pair runs 4 um below the north edge (VDD at y 192.3 to 193.9 um), where the periodic
+   straps ended 18 um short and the deskew RAMs break the lower straps. The P8 map
+   (``ir_p8.png``, worst bin white) shows the drop confined to that band.
+
+   The sign-off power adds the specification's per-macro figures to the SRAM Liberty's own internal power.
+   In P8 the SRAMs took 77.5 mW against the 40 mW (5 x 4 + 2 x 6 + 4 x 2) that the specification assumes,
+   so every drop figure here is pessimistic and an estimate.
+
+Flow timing against sign-off
+   Every stage after detailed routing now reads parasitics that were written to SPEF, as sign-off does:
+   the detailed-route report, the hold list of the routed ECO (FF alone), the ECO itself (SS) and four
+   final reports, one session per mode and corner (``reports/19_MODE_CORNER.txt``).
+
+``scan_en`` timing
+   The shift mode no longer holds ``scan_en`` by case analysis. It is timed like a scan input against the
+   mean register clock of every chain clock (4 ns and 0 ns), and its port has that budget in the sign-off
+   configuration. On P8's routed database this showed hold misses at FF up to -18.8 ps (``scan_en`` to
+   ``analyzer.chien_unit.in_lambda[123]_reg``, whose clock arrives 40 ps after the mean), so hold repair and
+   the routed ECO's hold list now give ``scan_en`` the same early arrival. The crossing search now also
+   covers the shift mode, where ``test_mode`` drives each reset from its pin, and it found 445 such reset
+   crossings. They have an entry of their own for that mode.
+
+Core reset tree
+   The first placement of the new synthesis missed setup by 70 ps after repair (TNS -3,524 ps), every
+   failing path running from the core reset register through ABC's fanout tree of BUFx2 and BUFx3 cells and
+   repair's wire buffers (1,011 ps). The full repair sequence stopped at 1,200 passes with 10,079 endpoints
+   still failing. Three trials on copies of the placed database, at 4 threads:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Trial
+        - WNS after repair (ps)
+        - Design area (um2)
+      * - synthesis buffers removed at floorplan, then placement and repair
+        - -52.1
+        - not kept
+      * - synthesis buffers removed after placement, repair rebuilds every tree
+        - +0.1
+        - 21,075 (55%, over the outline)
+      * - sizing pass (unbuffer, size up, swap) ahead of the usual repair
+        - +1.4
+        - 19,376
+
+   The flow now runs the sizing pass first.
+
+Gated clock nets
+   The first release run was stopped after hold repair. Timing repair at placement had buffered the clock
+   nets of three clock gates (``syndrome_unit.accumulator_gate``, ``beat_gate``, ``chien_unit.search_gate``)
+   as if they carried data, and the tree then hung 150 registers on one repair buffer::
+
+      150  115.5  191.0   57.4  405.0 ^ split/Y (BUFx8_ASAP7_75t_L)
+                  496.1  161.9  566.9 ^ analyzer.key_equation_unit.in_syndromes[39]_reg/CLK
+
+   Those registers were clocked 290 ps after the rest (core_clk -183.3 ps after the tree). The same
+   repair at 8 threads inserted no such buffer, and P8 had none. Repair now holds every gated clock net,
+   and the tree stage stops on a gate that drives anything but registers.
+
+Routing
+-------
+
+The second release run, with the gated clock nets held, ran from an empty build folder at 12 threads.
+Every stage after the tree times on parasitics that were written out and read back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - core_clk WNS (ps)
+     - Note
+   * - repair at placement
+     - -13.7
+     - TNS -405.0 ps over 48 endpoints, all in the tally counters
+   * - detailed placement
+     - -21.5
+     - 19,376 um2 of cells and macros, 51%
+   * - tree built, before repair
+     - -166.4
+     - the key-equation loop and the tally counters, 209 endpoints
+   * - setup repair at SS
+     - +2.1
+     - 19,632 um2
+   * - hold repair at FF
+     - worst hold +7.0
+     - 4,054 hold buffers, 20,046 um2
+   * - global route
+     - +0.3
+     - no overflow, 771,812 um
+   * - detailed route, read-back SPEF
+     - +7.7
+     - 0 violations, 633,291 um, 898,466 vias
+
+The router's violations by pass were 19,463, 2,555, 1,591, 26, 2, 2 and 0, in 49 minutes at a 31 GB
+peak, as in P8. The flow's own figure after routing is now +7.7 ps where P8's in-session extraction gave
++95.9 ps.
+
+At FF on the filled database, six endpoints were under 2 ps of hold slack (worst -2.9 ps), two of them
+scan inputs in the injector stage and one in the configuration mask entries. The routed ECO then repaired
+66 slew violations at SS with its 10% margin (110 buffers in 63 nets, 13 cells resized) and put a delay
+cell ahead of each of the six endpoints. Its first run rerouted 4,473 nets, went from 10,002 to 545
+violations and stopped::
+
+   [ERROR DRT-1231] Pin tx_fifo.entries\[9\].data\[91\]_reg/SI does not have access point
+
+As in P8, the flop and its net were untouched. The stage had rerouted the nets beside new cells only,
+but 13 cells were also resized, so their neighbours' pin access changed as well. The stage now counts
+every new, resized or moved cell, and if a pin still loses its access it reroutes the nets within 3 um
+of that pin's cell and starts the router again, at most three times. ``make -j4 signoff`` was then
+started again in the same checkout, which rebuilt the hold list and everything from the ECO on.
