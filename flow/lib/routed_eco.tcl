@@ -61,9 +61,12 @@ foreach line $hold_pins {
 puts "routed ECO: $index delay cells for hold"
 
 # LEGALIZATION
-# Only new and resized cells move, so the routes of the other nets stay as they are.
+# Only new and resized cells move, so the routes of the other nets stay as they are. A resized cell kept
+# in place overlapped its neighbours, and the router then found no access to a flop's SI beside it (DRT-1231).
 foreach inst [$block getInsts] {
-  if {[dict exists $placed_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq [cell_place $inst] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -76,7 +79,7 @@ foreach inst [$block getInsts] {
 
 # ROUTES OF THE CHANGED NETS
 # The router also stops on untouched pins that lose their access beside a new, resized or moved cell
-# (DRT-1231 on a flop's SI in two runs), so every net of a cell that touches one of those is routed again too.
+# (DRT-1231 on a flop's SI), so every net of a cell that touches one of those is routed again too.
 set after [net_pins]
 set reroute {}
 foreach net [$block getNets] {
@@ -141,25 +144,7 @@ destroy_wires $reroute
 puts "routed ECO: [llength $changed_cells] cells changed, [dict size $reroute] nets to route again"
 global_route -end_incremental -congestion_report_file $build_dir/reports/18_congestion.rpt
 
-# If a pin still loses its access, the router stops with DRT-1231 and names the pin only in the log. The
-# nets around that pin's cell are then routed again as well, up to three times.
-set attempt 0
-while {[catch {detailed_route -output_drc $build_dir/reports/18_route_drc.rpt -verbose 1} message]} {
-  set handle [open $build_dir/logs/18_eco.log r]
-  set log [read $handle]
-  close $handle
-  set stuck [lindex [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] end]
-  if {[incr attempt] > 3 || $stuck eq ""} {
-    error $message
-  }
-  set inst [$block findInst [file dirname $stuck]]
-  if {$inst eq "NULL"} {
-    error "$message, and its cell [file dirname $stuck] is not in the database"
-  }
-  set nets [neighbour_nets $inst [expr {3 * $margin}]]
-  destroy_wires $nets
-  puts "routed ECO: $stuck had no access point, [dict size $nets] nets around it to route again"
-}
+detailed_route -output_drc $build_dir/reports/18_route_drc.rpt -verbose 1
 
 # FILL
 filler_placement [filler_masters]
