@@ -144,3 +144,29 @@ but 13 cells were also resized, so their neighbours' pin access changed as well.
 every new, resized or moved cell, and if a pin still loses its access it reroutes the nets within 3 um
 of that pin's cell and starts the router again, at most three times. ``make -j4 signoff`` was then
 started again in the same checkout, which rebuilt the hold list and everything from the ECO on.
+
+Sign-off of the filled layout
+-----------------------------
+
+While the ECO ran again, ``signoff run --only slack,clocks,electrical,ir`` ran on the filled database
+(``17_fill.odb``), before any ECO change::
+
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 201 pins over; worst tx_fifo.entries[4].entry_gate.gate_copy2/SE 0.4377 ns (at most 0.32)
+   FAIL  slack        32 of 36 items passed
+         fail hold/func/FF: -0.007511 ns (at least 0), cfg_in_data[40] to config_unit.beat_data[40]_reg/D;
+         7 of 21240 endpoints miss, by 0.02103 ns in all
+   PASS  ir           2 of 2 items passed
+
+Setup was met in both modes at SS, TT and FF. The drop is now 11.7 mV (1.67%) on VDD and 11.2 mV (1.61%)
+on VSS, against 20.5 mV (2.93%) on VDD in P8, so the strap along the north edge fixed the IR miss
+(``ir_p9.png``, same scale as ``ir_p8.png``).
+
+Two findings bear on the ECO:
+
+- The ECO's own hold list at FF had six endpoints, and none of them was a configuration input, so the
+  seven input paths that miss at FF in sign-off get no delay cell. Both time those ports from a reference
+  register near the mean clock arrival, but the flow picks it in a session of the FF corner alone. Why the
+  two disagree on these paths was not found before the session ended.
+- The slew misses are ``scan_en`` branches into the FIFO clock gates, 437.7 ps at SS, while the ECO's
+  repair found 66 slew violations with its 10% margin on its own parasitics.

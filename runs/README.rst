@@ -92,6 +92,17 @@ excluded.
      - 0 router violations, DRC pass
      - 12,314.7
 
+   * - P9
+     - 5a11308 to 55a7d4c, from an empty checkout with ``make signoff`` (routed ECO fixed twice)
+     - filled and routed; routed ECO and sign-off in progress at the last update
+     - +7.7 after detailed routing (flow, read-back SPEF); sign-off on the filled layout met setup at
+       every corner
+     - 0.0
+     - 4,054 hold buffers; -7.5 ps at FF on seven configuration input paths in sign-off before the ECO
+     - 0
+     - 0 router violations
+     - 20,046 um2 with macros after hold repair
+
 The RTL is frozen as of commit 9f5ee0f. Runs from P7 on use that RTL, and a later RTL change needs a
 reason from a report, a review finding or a failing test.
 
@@ -106,3 +117,5 @@ Records:
   ``scan_en`` that stalled the antenna check.
 - ``006_first_signoff_p8.rst``: the first routed tile and its whole sign-off run, with
   ``clock_report_p8.rst`` and ``signoff.csv`` (the run's figures, written by ``signoff run --record``).
+- ``007_closure_p9.rst``: the closure run, with a fix for each class of miss that P8 left, and the drop
+  maps ``ir_p8.png`` and ``ir_p9.png``.
