@@ -170,3 +170,15 @@ Two findings bear on the ECO:
   two disagree on these paths was not found before the session ended.
 - The slew misses are ``scan_en`` branches into the FIFO clock gates, 437.7 ps at SS, while the ECO's
   repair found 66 slew violations with its 10% margin on its own parasitics.
+
+The second ECO run, with resized cells legalized beside the new ones, rerouted 4,795 nets around 129
+changed cells and stopped at the same pin in the router's second pass (10,238, then 570 violations)::
+
+   [ERROR DRT-1231] Pin tx_fifo.entries\[9\].data\[91\]_reg/SI does not have access point
+
+So the cause is not the overlap of a resized cell. The flop is untouched, and the cells around it in
+``17_fill.odb`` are two FIFO flops abutting it in its row and a hold buffer, a repair buffer and three
+gates in the row above. Which ECO change takes its access was not found in this session. With the ECO
+stopped twice at the same point, the release was taken from the filled layout ``17_fill.odb``, which is
+routed with no violation: its GDS was streamed with the stage's own script pointed at that database, and
+the whole sign-off run and the project's own checks ran on it.
