@@ -43,7 +43,7 @@ The block constraints count their port delays from the mean clock arrival at the
 installed sign-off command computes for them. The constraint views need no such help. Each one is written
 by ``write_sdc`` from a session that loads SS, TT and FF with the extracted parasitics and reads the mode's
 block constraints, so every port delay carries a ``-reference_pin`` on one register clock pin of its
-clock. That register is the one nearest the mean arrival at all three corners, and on run P8 each one
+clock. That register is the one nearest the mean arrival at all three corners, and on run P9 each one
 was within 0.2 ps of its mean at every corner. It changes with each routed run, so the constraint views go
 only with the netlist and parasitics of the same run. The views keep the block's port driver
 (``BUFx4_ASAP7_75t_R``) and its 10 fF output load. They lose the comments, and the reason for each
@@ -73,8 +73,8 @@ bound of an exception rather than a register check. ``make test-check-views`` gi
 the views with a pin moved, the SS arcs in the FF model, a constraint view that sources the sign-off
 command's helper and one without the transmit output delays, and requires each finding.
 
-On run P8 the check passed with 502 pins in the abstract and 42 ports timed at each corner, where the
-models and the block agreed to within 0.01 ps. Both constraint views read cleanly and left no endpoint
+On run P9's filled layout the check passed with 502 pins in the abstract and 42 ports timed at each
+corner, where the models and the block agreed to within 0.01 ps. Both constraint views read cleanly and left no endpoint
 unconstrained. The check's first run, on models written with the 10 fF output load still in place, found
 every clock-to-output arc late:
 
@@ -97,7 +97,7 @@ every clock-to-output arc late:
 Outline and pins
 ----------------
 
-The die is 200.88 x 203.04 um, with the core inset by 2.16 um on every side. Signal pins are on M5 along
+The die is 197.86 x 200.88 um, with the core inset by 2.16 um on every side. Signal pins are on M5 along
 the north and south edges and on M4 along the east and west edges.
 
 .. list-table::
@@ -120,8 +120,30 @@ Power
 -----
 
 ``VDD`` and ``VSS`` are the M8 and M9 straps of the tile's grid, 1.6 um wide at a 21.6 um pitch, and the
-chip grid lands on the M9 straps. No signal uses M8 or M9. The static drop limit of 2.5% is the tile's
-own, from its M9 pins to the cell rails, and the chip grid's drop comes on top of it.
+chip grid lands on the M9 straps. M8 has one more pair 4 um below the north edge. No signal uses M8 or
+M9.
+
+The specification's 2.5% static drop limit per rail is shared between the tile and the chip grid, since
+their drops add. The tile itself takes the figures below, measured by the sign-off IR check from the M9
+pins to the cell rails on the workload at TT. The chip grid may spend the rest of the 2.5%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Tile's own drop
+     - Left for the chip grid
+   * - ``VDD``
+     - 11.7 mV (1.67%)
+     - 0.83%, 5.8 mV at 0.7 V
+   * - ``VSS``
+     - 11.2 mV (1.61%)
+     - 0.89%, 6.3 mV at 0.7 V
+
+The sign-off power takes the SRAMs at the specification's per-macro figures on top of their Liberty
+models' own power, which in run P8 came to 77.5 mW against the specification's 40 mW for the eleven
+macros, so the tile's drop is a pessimistic estimate. The figures above are from the sign-off run of run
+P9 on its filled layout.
 
 Clocks
 ------
@@ -130,6 +152,61 @@ Clocks
 tree takes it from there to every core register, and its insertion delay at SS is held at 350 ps or less
 so that neighbouring tiles on the same spine see the same latency. The receive and transmit clocks have
 local trees near the north edge.
+
+The figures below are from ``make clock-report`` on the filled layout of run P9, with the constraint
+derates, on parasitics read back from SPEF.
+
+.. list-table:: ``core_clk`` insertion from the corner pin to the core registers
+   :header-rows: 1
+
+   * - Corner
+     - Earliest
+     - Latest
+     - Skew
+   * - SS
+     - 275.5 ps
+     - 321.1 ps
+     - 45.6 ps
+   * - FF
+     - 192.9 ps
+     - 224.8 ps
+     - 31.9 ps
+
+Port timing
+-----------
+
+Every data port is registered inside the tile. The budgets below are the block's constraints, and the
+timing models give each port's own setup, hold and clock-to-output arcs at SS, TT and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget
+   * - ``rx_data0`` to ``rx_data3``
+     - ``rx_clk0`` to ``rx_clk3`` at the pin
+     - 600 ps input delay
+   * - ``tx_data0`` to ``tx_data3``
+     - ``tx_clk`` at the pin
+     - 750 ps output delay
+   * - ``cfg_in_*``, ``cfg_out_*``
+     - ``core_clk`` at the mean register clock
+     - 400 ps input and output delay
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``
+     - chain clock at the mean register clock, shift mode
+     - 4 ns input and output delay
+   * - ``core_rst_n``, ``rx_rst_n0`` to ``rx_rst_n3``, ``tx_rst_n``
+     - their own domain clock
+     - one core period to the first synchronizer stage
+
+Resets
+------
+
+Each reset pin is active low, asynchronous to every clock, and synchronized by two flops into its own
+domain (``core_rst_n`` to ``core_clk``, ``rx_rst_nN`` to ``rx_clkN``, ``tx_rst_n`` to ``tx_clk``). What a
+reset of one domain alone does is in the Karakul-FEC interface, section Resets. With ``test_mode`` at 1
+every reset acts straight from its pin, without its synchronizer.
 
 Every clock is asynchronous to the others, and every crossing is inside the tile, so the chip needs no
 timing exception between the tile's clocks.
@@ -149,26 +226,26 @@ it gives the offset at SS and at FF, taken against the mean late arrival of the 
 or read that SRAM. It also gives the worst setup path at SS and the worst hold path at FF among the paths
 that the pin launches or captures, with both ends and the slack. Each corner is timed in a session of its
 own on parasitics that are extracted, written to SPEF and read back, with the func constraints and their
-derates. Run P8 gave these figures, which the release run will replace:
+derates. Run P9 gave these figures on its filled layout (``runs/offsets_p9.rst`` holds the whole table):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Run P8
+     - Run P9
      - Where
    * - offset at SS
-     - 58.6 to 75.5 ps early
-     - ``injector.masks[4]`` to ``analyzer.logger_unit.log_half[0]``
+     - 49.4 to 77.1 ps early
+     - ``receive[3]`` read clock to ``injector.masks[3]``
    * - offset at FF
-     - 28.5 to 48.7 ps early
-     - ``injector.masks[1]`` to ``analyzer.logger_unit.log_half[0]``
+     - 21.4 to 59.7 ps early
+     - ``receive[3]`` read clock to ``injector.masks[4]``
    * - worst setup slack at SS
-     - +280.2 ps
-     - deskew read of lane 0 into ``aligned_data[150]_reg``
+     - +214.4 ps
+     - the address of ``analyzer.logger_unit.log_half[1]`` from the core reset register
    * - worst hold slack at FF
-     - +17.8 ps
-     - write data of ``analyzer.logger_unit.log_half[1]`` from ``entry_positions[138]_reg``
+     - +11.0 ps
+     - write data of ``analyzer.logger_unit.log_half[1]`` from ``entry_positions[99]_reg``
 
 The offsets lie inside the tile and the timing models include them, so the chip adds no constraint for
 them. The chip must keep what they were balanced for:

@@ -12,7 +12,7 @@ Outline
    The locked limits now hold the die to 39,750 um2, 52% of the frozen cell and macro area. P8 had
    grown 5% from synthesis to routing rather than the 10% that the flow allowed, so the allowance is now
    5%. The same synthesis gives a core of 193.54 x 196.56 um and a die of 197.86 x 200.88 um
-   (39,746.5 um2), against 196.56 x 198.72 um and 40,786.7 um2 in P8.
+   (39,745.3 um2), against 196.56 x 198.72 um and 40,786.7 um2 in P8.
 
 Register names (``rtl``)
    Yosys's memory passes merged the words of register arrays that are written in parallel into one wide
@@ -182,3 +182,90 @@ gates in the row above. Which ECO change takes its access was not found in this 
 stopped twice at the same point, the release was taken from the filled layout ``17_fill.odb``, which is
 routed with no violation: its GDS was streamed with the stage's own script pointed at that database, and
 the whole sign-off run and the project's own checks ran on it.
+
+Release sign-off
+----------------
+
+The whole ``signoff run --record`` on ``17_fill.odb`` and its GDS ended in::
+
+   SIGNOFF FAIL karakul_fec (not signed off): 24 passed; failed: clocks; open: slack, electrical;
+   not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``clocks`` failed only because its pending row was added after the run had read the list. ``rtl`` now
+passes (10,209 of 10,212 registers proved, the rest on random cycles), as do ``ir`` (1.67%) and
+``goals`` (die 39,745.3 um2 against 39,750, 34 cycles a codeword).
+
+.. list-table:: Setup and hold by mode and corner (ps), from ``runs/signoff.csv`` and the run's report
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func
+     - +7.7
+     - +186.8
+     - +269.6
+     - +1.8
+     - -2.6
+     - -7.5
+   * - scan_shift
+     - +3,780.6
+     - +4,124.5
+     - +4,298.4
+     - +1.8
+     - -2.6
+     - -7.5
+
+The flow's own figure after detailed routing, on read-back SPEF, was +7.7 ps at SS, the same as
+sign-off's, where P8's in-session extraction had read 84 ps better than sign-off. The flow's final
+reports per mode and corner read the ECO database and were not made for this run.
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Figure
+     - P8
+     - P9 (filled layout)
+   * - die
+     - 40,786.7 um2
+     - 39,745.3 um2
+   * - rtl registers
+     - 2,925 of 10,035 unpaired
+     - passed
+   * - VDD drop
+     - 2.93%
+     - 1.67%
+   * - clock pin slew at TT
+     - 73.9 ps on 29 pins
+     - 65.0 ps on 5 pins
+   * - slew over 320 ps at SS
+     - 94 pins (1.978 ns on the shared tie net)
+     - 201 pins (437.7 ps on ``scan_en`` branches)
+   * - setup at SS
+     - +11.8 ps
+     - +7.7 ps
+   * - worst hold at FF
+     - -2.1 ps
+     - -7.5 ps
+   * - hold buffers
+     - 3.29%
+     - 3.33%
+   * - core_clk insertion at SS
+     - 280.0 to 324.1 ps
+     - 275.5 to 321.1 ps
+   * - power on the workload at TT
+     - 95.4 mW
+     - 96.7 mW, 77.5 mW of it the SRAMs
+
+The project's own checks on the same database: the scan shift through all 16 chains, the reset check,
+the clock report (skew 45.6 ps at SS, offsets 49.4 to 77.1 ps early with every offset path met, table in
+``clock_report_p9.rst`` and ``offsets_p9.rst``), the hold-buffer share (3.33%), the SLVT share (1.14%) and
+the views check (502 pins, 42 ports within 0.01 ps at every corner) passed, and each refused its bad
+input. The floorplan check failed on utilization, 0.527 against 0.520 with a 0.005 allowance.
+
+Not run or not finished: the routed ECO, the flow's final reports, ``signoff run --release``, and
+``make signoff`` in one go. The views were made with ``VIEWS_DB`` naming the filled layout.

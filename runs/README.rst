@@ -94,14 +94,13 @@ excluded.
 
    * - P9
      - 5a11308 to 55a7d4c, from an empty checkout with ``make signoff`` (routed ECO fixed twice)
-     - filled and routed; routed ECO and sign-off in progress at the last update
-     - +7.7 after detailed routing (flow, read-back SPEF); sign-off on the filled layout met setup at
-       every corner
+     - filled, streamed, whole sign-off run; routed ECO stopped twice (DRT-1231)
+     - +7.7 (sign-off, SS), +7.7 in the flow on read-back SPEF
      - 0.0
-     - 4,054 hold buffers; -7.5 ps at FF on seven configuration input paths in sign-off before the ECO
+     - -7.5 ps at FF on seven configuration input paths, 4,054 hold buffers (3.33%)
      - 0
-     - 0 router violations
-     - 20,046 um2 with macros after hold repair
+     - 0 router violations, DRC pass
+     - 12,433.5
 
 The RTL is frozen as of commit 9f5ee0f. Runs from P7 on use that RTL, and a later RTL change needs a
 reason from a report, a review finding or a failing test.
