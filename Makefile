@@ -83,7 +83,25 @@ $(BUILD_DIR)/%.spef: $(BUILD_DIR)/%.odb $(FLOW_DIR)/lib/extract.tcl
 $(HOLD_ENDPOINTS): $(BUILD_DIR)/17_fill.odb $(ECO_SPEF) $(FLOW_DIR)/lib/hold_endpoints.tcl
 	$(OPENROAD) -log $(BUILD_DIR)/logs/17_hold_endpoints.log $(FLOW_DIR)/lib/hold_endpoints.tcl
 
-$(BUILD_DIR)/18_eco.odb: $(BUILD_DIR)/17_fill.odb $(ECO_SPEF) $(HOLD_ENDPOINTS) $(FLOW_DIR)/lib/routed_eco.tcl
+$(BUILD_DIR)/18_eco_edit.odb: $(BUILD_DIR)/17_fill.odb $(ECO_SPEF) $(HOLD_ENDPOINTS) $(FLOW_DIR)/lib/routed_eco.tcl
+
+# The router can stop on a pin without access (DRT-1231) next to the ECO's cells. Each attempt adds the pin
+# that stopped the one before to the list whose nets are routed again, and a stop without a new pin fails.
+ECO_ACCESS_PINS = $(BUILD_DIR)/18_eco_access_pins.txt
+ECO_ROUTE_ATTEMPTS = 4
+export ECO_ACCESS_PINS
+
+$(BUILD_DIR)/18_eco.odb: $(BUILD_DIR)/18_eco_edit.odb $(FLOW_DIR)/lib/eco_route.tcl $(FLOW_DIR)/lib/common.tcl $(BLOCK_FILES)
+	rm -f $(ECO_ACCESS_PINS)
+	touch $(ECO_ACCESS_PINS)
+	for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
+	  log=$(BUILD_DIR)/logs/18_eco_route_$$attempt.log; \
+	  $(OPENROAD) -log $$log $(FLOW_DIR)/lib/eco_route.tcl && exit 0; \
+	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $$log | head -1); \
+	  if [ -z "$$pin" ] || grep -qxF "$$pin" $(ECO_ACCESS_PINS); then exit 1; fi; \
+	  echo "$$pin" >> $(ECO_ACCESS_PINS); \
+	done; \
+	exit 1
 
 # FINAL TIMING
 # Setup and hold of the routed database in each mode at SS and FF, one session each, for the runs table.

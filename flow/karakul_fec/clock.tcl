@@ -12,7 +12,7 @@ set clock_gate_cell ICGx5_ASAP7_75t_SL        ;# the strongest gate without the 
 set clock_delay_cell BUFx2_ASAP7_75t_L        ;# one balancing step, about 25 ps at SS
 
 # TREE SHAPE
-set clock_leaf_size 20                  ;# at 32 the far registers saw 74 ps of slew at TT
+set clock_leaf_size 16                  ;# 74 ps of slew at TT on far registers at 32, 65 ps at 20
 set clock_gate_fanout 4                 ;# leaf buffers on one gate, larger branches get a copy of the gate
 set clock_node_fanout 4
 set clock_node_taps 12                  ;# gates and leaf buffers on one bottom node

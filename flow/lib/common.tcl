@@ -116,11 +116,17 @@ proc hold_gated_clocks {hold} {
   }
 }
 
-proc open_stage {stage} {
+# Parasitics that are read back are read ahead of the constraints, as sign-off reads them, because the
+# configuration budgets take the register nearest the mean clock arrival as they are read. Chosen without
+# parasitics, that register was clocked later at FF than sign-off's, and the flow missed 7 hold misses.
+proc open_stage {stage {spef_file ""}} {
   global build_dir
   read_libraries
   read_db $build_dir/$stage.odb
   restrict_cells
+  if {$spef_file ne ""} {
+    read_spef $spef_file
+  }
   read_constraints
 }
 

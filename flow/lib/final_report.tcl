@@ -6,8 +6,8 @@ set mode $::env(REPORT_MODE)
 # ONE CORNER AND MODE
 read_corner_libraries $corner
 read_db $build_dir/18_eco.odb
-read_constraints $mode
 read_spef $build_dir/18_eco.spef
+read_constraints $mode
 
 # SETUP AND HOLD
 set report $build_dir/reports/19_${mode}_$corner.txt

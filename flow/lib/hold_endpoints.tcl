@@ -5,8 +5,8 @@ set ::clock_tree_built 1
 # FAST CORNER ALONE
 read_corner_libraries $fast_corner
 read_db $build_dir/17_fill.odb
-read_constraints
 read_spef $::env(ECO_SPEF)
+read_constraints
 
 # HOLD MISSES
 free_scan_enable

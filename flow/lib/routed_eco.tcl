@@ -1,12 +1,9 @@
 source $::env(FLOW_DIR)/lib/common.tcl
 source $block_dir/route.tcl
 set ::clock_tree_built 1
-open_stage 17_fill
-
-# EXTRACTED PARASITICS
 # The parasitics come from a session of their own, because extraction here would drop the router's patches
 # from the database that this stage saves.
-read_spef $::env(ECO_SPEF)
+open_stage 17_fill $::env(ECO_SPEF)
 set block [ord::get_db_block]
 proc net_pins {} {
   set pins {}
@@ -144,12 +141,4 @@ destroy_wires $reroute
 puts "routed ECO: [llength $changed_cells] cells changed, [dict size $reroute] nets to route again"
 global_route -end_incremental -congestion_report_file $build_dir/reports/18_congestion.rpt
 
-detailed_route -output_drc $build_dir/reports/18_route_drc.rpt -verbose 1
-
-# FILL
-filler_placement [filler_masters]
-check_placement -verbose
-global_connect
-check_gates
-
-save_stage 18_eco
+save_stage 18_eco_edit
