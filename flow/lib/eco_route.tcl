@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/lib/common.tcl
+source $block_dir/route.tcl
 set ::clock_tree_built 1
 open_stage 18_eco_edit
 set block [ord::get_db_block]
