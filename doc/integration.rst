@@ -43,8 +43,8 @@ The block constraints count their port delays from the mean clock arrival at the
 installed sign-off command computes for them. The constraint views need no such help. Each one is written
 by ``write_sdc`` from a session that loads SS, TT and FF with the extracted parasitics and reads the mode's
 block constraints, so every port delay carries a ``-reference_pin`` on one register clock pin of its
-clock. That register is the one nearest the mean arrival at all three corners, and on run P9 each one
-was within 0.2 ps of its mean at every corner. It changes with each routed run, so the constraint views go
+clock. That register is the one nearest the mean arrival at all three corners, and on run P10 each one
+was within 0.4 ps of its mean at every corner. It changes with each routed run, so the constraint views go
 only with the netlist and parasitics of the same run. The views keep the block's port driver
 (``BUFx4_ASAP7_75t_R``) and its 10 fF output load. They lose the comments, and the reason for each
 exception is given in the block constraints.
@@ -73,9 +73,9 @@ bound of an exception rather than a register check. ``make test-check-views`` gi
 the views with a pin moved, the SS arcs in the FF model, a constraint view that sources the sign-off
 command's helper and one without the transmit output delays, and requires each finding.
 
-On run P9's filled layout the check passed with 502 pins in the abstract and 42 ports timed at each
-corner, where the models and the block agreed to within 0.01 ps. Both constraint views read cleanly and left no endpoint
-unconstrained. The check's first run, on models written with the 10 fF output load still in place, found
+On run P10's routed and filled layout the check passed with 502 pins in the abstract and 42 ports
+timed at each corner, where the models and the block agreed to within 0.01 ps. Both constraint views
+read cleanly and left no endpoint unconstrained. The check's first run, on models written with the 10 fF output load still in place, found
 every clock-to-output arc late:
 
 .. list-table::
@@ -137,13 +137,13 @@ pins to the cell rails on the workload at TT. The chip grid may spend the rest o
      - 11.7 mV (1.67%)
      - 0.83%, 5.8 mV at 0.7 V
    * - ``VSS``
-     - 11.2 mV (1.61%)
-     - 0.89%, 6.3 mV at 0.7 V
+     - 11.2 mV (1.60%)
+     - 0.90%, 6.3 mV at 0.7 V
 
 The sign-off power takes the SRAMs at the specification's per-macro figures on top of their Liberty
-models' own power, which in run P8 came to 77.5 mW against the specification's 40 mW for the eleven
+models' own power, which in run P10 came to 77.5 mW against the specification's 40 mW for the eleven
 macros, so the tile's drop is a pessimistic estimate. The figures above are from the sign-off run of run
-P9 on its filled layout.
+P10 on its routed and filled layout.
 
 Clocks
 ------
@@ -153,8 +153,8 @@ tree takes it from there to every core register, and its insertion delay at SS i
 so that neighbouring tiles on the same spine see the same latency. The receive and transmit clocks have
 local trees near the north edge.
 
-The figures below are from ``make clock-report`` on the filled layout of run P9, with the constraint
-derates, on parasitics read back from SPEF.
+The figures below are from ``make clock-report`` on the routed and filled layout of run P10, with the
+constraint derates, on parasitics read back from SPEF.
 
 .. list-table:: ``core_clk`` insertion from the corner pin to the core registers
    :header-rows: 1
@@ -164,13 +164,13 @@ derates, on parasitics read back from SPEF.
      - Latest
      - Skew
    * - SS
-     - 275.5 ps
-     - 321.1 ps
-     - 45.6 ps
+     - 283.3 ps
+     - 327.0 ps
+     - 43.8 ps
    * - FF
-     - 192.9 ps
-     - 224.8 ps
-     - 31.9 ps
+     - 194.1 ps
+     - 226.3 ps
+     - 32.2 ps
 
 Port timing
 -----------
@@ -226,26 +226,27 @@ it gives the offset at SS and at FF, taken against the mean late arrival of the 
 or read that SRAM. It also gives the worst setup path at SS and the worst hold path at FF among the paths
 that the pin launches or captures, with both ends and the slack. Each corner is timed in a session of its
 own on parasitics that are extracted, written to SPEF and read back, with the func constraints and their
-derates. Run P9 gave these figures on its filled layout (``runs/offsets_p9.rst`` holds the whole table):
+derates. Run P10 gave these figures on its routed and filled layout (``runs/offsets_p10.rst`` holds the
+whole table):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Run P9
+     - Run P10
      - Where
    * - offset at SS
-     - 49.4 to 77.1 ps early
-     - ``receive[3]`` read clock to ``injector.masks[3]``
+     - 53.4 to 85.2 ps early
+     - ``receive[0]`` read clock to ``injector.masks[2]``
    * - offset at FF
-     - 21.4 to 59.7 ps early
-     - ``receive[3]`` read clock to ``injector.masks[4]``
+     - 21.7 to 50.6 ps early
+     - ``receive[0]`` read clock to ``injector.masks[2]``
    * - worst setup slack at SS
-     - +214.4 ps
-     - the address of ``analyzer.logger_unit.log_half[1]`` from the core reset register
+     - +253.5 ps
+     - read data of ``receive[0].deskew_ram`` into ``aligned_data[108]_reg``
    * - worst hold slack at FF
-     - +11.0 ps
-     - write data of ``analyzer.logger_unit.log_half[1]`` from ``entry_positions[99]_reg``
+     - +22.1 ps
+     - write data of ``analyzer.logger_unit.log_half[0]`` from ``entry_positions[46]_reg``
 
 The offsets lie inside the tile and the timing models include them, so the chip adds no constraint for
 them. The chip must keep what they were balanced for:

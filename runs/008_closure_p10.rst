@@ -81,3 +81,107 @@ The hold list at FF on the filled layout now holds seven endpoints under 2 ps, t
 inputs (``config_unit.beat_data[15]_reg/D`` at -7.3 ps, the worst). The ECO found 23 slew violations with
 its margin (44 buffers in 23 nets), no setup violation, and put a delay cell ahead of each of the seven
 endpoints. With 51 cells changed it routed 1,965 nets again.
+
+The first routing attempt rerouted those nets, went from 4,773 to 304 violations and stopped in the
+second optimization pass::
+
+   [ERROR DRT-1231] Pin injector.generators\[15\].generator.state\[17\]_reg/SI does not have access point
+
+The flop was untouched again. Make added the pin to the list, and the second attempt destroyed the wires
+of the three nets on that flop, passed the same point and ended with 0 violations after 32 minutes (4,779,
+then 157, 8, 1, 1 and 0). It then stopped at the fill step, because the new routing stage had not read the
+block's routing settings, which hold the filler list. That was fixed at commit 02d3891, the routing stage
+was run again by hand with the same pin list and thread count, so that it repeated the second attempt, and
+``make -j4 signoff`` went on in the same checkout from the GDS.
+
+Sign-off
+--------
+
+The whole ``signoff run --record`` on ``18_eco.odb`` and its GDS ended in::
+
+   SIGNOFF PASS karakul_fec: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Setup and hold by mode and corner (ps), from ``runs/signoff.csv`` and the run's report
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func
+     - +7.9
+     - +193.8
+     - +275.3
+     - +18.0
+     - +8.5
+     - +0.9
+   * - scan_shift
+     - +3,773.4
+     - +4,120.0
+     - +4,295.7
+     - +18.0
+     - +8.5
+     - +0.9
+
+The flow's final reports, one session per mode and corner on read-back SPEF, gave the same figures at SS
+and FF (+7.9 ps setup at SS, +0.9 ps hold at FF in both modes). The worst hold path at FF is now
+``cfg_in_data[15]`` to ``config_unit.beat_data[15]_reg/D``, one of the endpoints that the ECO gave a delay
+cell, which took it from -7.3 ps to +0.9 ps.
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Figure
+     - P9 (filled layout, no ECO)
+     - P10 (after the routed ECO)
+   * - worst hold at FF
+     - -7.5 ps on seven configuration inputs
+     - +0.9 ps
+   * - worst hold at TT
+     - -2.6 ps
+     - +8.5 ps
+   * - slew over 320 ps at SS
+     - 201 pins (437.7 ps on ``scan_en`` branches)
+     - none, worst 307.4 ps
+   * - clock pin slew at TT
+     - 65.0 ps on 5 pins
+     - 57.7 ps worst, none over 60 ps
+   * - setup at SS
+     - +7.7 ps
+     - +7.9 ps
+   * - core_clk insertion at SS
+     - 275.5 to 321.1 ps
+     - 283.3 to 327.0 ps
+   * - skew at SS and FF
+     - 45.6 and 31.9 ps
+     - 43.8 and 32.2 ps
+   * - SRAM clock offsets at SS
+     - 49.4 to 77.1 ps early
+     - 53.4 to 85.2 ps early
+   * - hold buffers
+     - 4,054 (3.33%)
+     - 4,174 (3.40%)
+   * - SLVT share
+     - 1.14%
+     - 1.26%
+   * - cell area in sign-off
+     - 12,433.5 um2
+     - 12,512.1 um2
+   * - utilization
+     - 0.527
+     - 0.529
+   * - VDD drop
+     - 1.67%
+     - 1.67%
+   * - power on the workload at TT
+     - 96.7 mW
+     - 97.2 mW, 77.5 mW of it the SRAMs
+
+The project's own checks on the same database: the scan shift through all 16 chains, the reset check,
+the clock report (table in ``clock_report_p10.rst``, offsets with their paths in ``offsets_p10.rst``), the
+hold-buffer share, the SLVT share and the views check (502 pins, 42 ports, models within 0.01 ps of the
+block at SS, TT and FF) passed, and each refused its bad input. The floorplan check failed on
+utilization, 0.529 against 0.520 with a 0.005 allowance, and stays in the pending list.

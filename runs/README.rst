@@ -102,6 +102,16 @@ excluded.
      - 0 router violations, DRC pass
      - 12,433.5
 
+   * - P10
+     - bcbd3c6, from an empty checkout with ``make signoff``; the ECO's routing stage fixed at 02d3891
+     - filled, ECO routed, streamed, whole sign-off run: SIGNOFF PASS
+     - +7.9 (sign-off, SS), +7.9 in the flow's final report
+     - 0.0
+     - +0.9 ps at FF, 4,174 hold buffers (3.40%)
+     - 0
+     - 0 router violations, DRC pass
+     - 12,512.1
+
 The RTL is frozen as of commit 9f5ee0f. Runs from P7 on use that RTL, and a later RTL change needs a
 reason from a report, a review finding or a failing test.
 
@@ -118,3 +128,5 @@ Records:
   ``clock_report_p8.rst`` and ``signoff.csv`` (the run's figures, written by ``signoff run --record``).
 - ``007_closure_p9.rst``: the closure run, with a fix for each class of miss that P8 left, and the drop
   maps ``ir_p8.png`` and ``ir_p9.png``.
+- ``008_closure_p10.rst``: the run that signed off, with the routed ECO's retry, the configuration
+  inputs' reference register, the copied gates' ``scan_en`` branches and leaves of 16 registers.
