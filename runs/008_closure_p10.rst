@@ -185,3 +185,11 @@ the clock report (table in ``clock_report_p10.rst``, offsets with their paths in
 hold-buffer share, the SLVT share and the views check (502 pins, 42 ports, models within 0.01 ps of the
 block at SS, TT and FF) passed, and each refused its bad input. The floorplan check failed on
 utilization, 0.529 against 0.520 with a 0.005 allowance, and stays in the pending list.
+
+``signoff run signoff/karakul_fec.toml --release`` on the same database, in a folder of its own, ended
+in::
+
+   SIGNOFF PASS karakul_fec: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Not run: ``make signoff`` in one go at the signed-off sources. The run stopped once at the ECO's fill
+step, and its routing stage was repeated by hand before make went on.
