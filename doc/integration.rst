@@ -285,5 +285,7 @@ at the tile's pin. ``test_mode`` is held static.
      - ``core_clk``
      - 880 or 881
 
-The chains are stitched by placement, so their order is in ``reports/scan_chains.txt`` of the build, not
-in the RTL. Shifting is timed at 100 MHz on every clock.
+The chains are stitched by placement and regrouped by clock leaf once the tree is built, so their order
+is not in the RTL. The full order of every chain, from its scan input to its scan output, is written to
+``reports/scan_order.txt`` of the build by the setup repair stage. Shifting is timed at 100 MHz on every
+clock.

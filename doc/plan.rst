@@ -716,7 +716,9 @@ Scan
 ----
 
 Scan is full. Mux-D scan flops are swapped in at synthesis and the chains are stitched after placement,
-each chain within one clock domain, so no lockup latches or clock muxes are needed. ``scan_en`` is the
+each chain within one clock domain, so no lockup latches or clock muxes are needed. Once the tree is
+built, each chain is reordered so that it visits the flops of one clock leaf together. A shift path
+inside a leaf has almost no skew, and only the steps between leaves can need a hold buffer. ``scan_en`` is the
 test enable of every clock gate, and ``test_mode`` bypasses the reset synchronizers. While shifting,
 ``scan_en`` is timed like a scan input, 4 ns before and 0 ns after the mean register clock of each chain
 clock, so the change between shift and capture is checked at every scan and clock-gate enable.
