@@ -43,8 +43,8 @@ The block constraints count their port delays from the mean clock arrival at the
 installed sign-off command computes for them. The constraint views need no such help. Each one is written
 by ``write_sdc`` from a session that loads SS, TT and FF with the extracted parasitics and reads the mode's
 block constraints, so every port delay carries a ``-reference_pin`` on one register clock pin of its
-clock. That register is the one nearest the mean arrival at all three corners, and on run P10 each one
-was within 0.4 ps of its mean at every corner. It changes with each routed run, so the constraint views go
+clock. That register is the one nearest the mean arrival at all three corners, and on run P11 each one
+was within 0.5 ps of its mean at every corner. It changes with each routed run, so the constraint views go
 only with the netlist and parasitics of the same run. The views keep the block's port driver
 (``BUFx4_ASAP7_75t_R``) and its 10 fF output load. They lose the comments, and the reason for each
 exception is given in the block constraints.
@@ -73,7 +73,7 @@ bound of an exception rather than a register check. ``make test-check-views`` gi
 the views with a pin moved, the SS arcs in the FF model, a constraint view that sources the sign-off
 command's helper and one without the transmit output delays, and requires each finding.
 
-On run P10's routed and filled layout the check passed with 502 pins in the abstract and 42 ports
+On run P11's routed and filled layout the check passed with 502 pins in the abstract and 42 ports
 timed at each corner, where the models and the block agreed to within 0.01 ps. Both constraint views
 read cleanly and left no endpoint unconstrained. The check's first run, on models written with the 10 fF output load still in place, found
 every clock-to-output arc late:
@@ -141,9 +141,9 @@ pins to the cell rails on the workload at TT. The chip grid may spend the rest o
      - 0.90%, 6.3 mV at 0.7 V
 
 The sign-off power takes the SRAMs at the specification's per-macro figures on top of their Liberty
-models' own power, which in run P10 came to 77.5 mW against the specification's 40 mW for the eleven
+models' own power, which in run P11 came to 77.5 mW against the specification's 40 mW for the eleven
 macros, so the tile's drop is a pessimistic estimate. The figures above are from the sign-off run of run
-P10 on its routed and filled layout.
+P11 on its routed and filled layout.
 
 Clocks
 ------
@@ -153,7 +153,7 @@ tree takes it from there to every core register, and its insertion delay at SS i
 so that neighbouring tiles on the same spine see the same latency. The receive and transmit clocks have
 local trees near the north edge.
 
-The figures below are from ``make clock-report`` on the routed and filled layout of run P10, with the
+The figures below are from ``make clock-report`` on the routed and filled layout of run P11, with the
 constraint derates, on parasitics read back from SPEF.
 
 .. list-table:: ``core_clk`` insertion from the corner pin to the core registers
@@ -164,13 +164,13 @@ constraint derates, on parasitics read back from SPEF.
      - Latest
      - Skew
    * - SS
-     - 283.3 ps
-     - 327.0 ps
-     - 43.8 ps
+     - 283.4 ps
+     - 338.1 ps
+     - 54.7 ps
    * - FF
-     - 194.1 ps
-     - 226.3 ps
-     - 32.2 ps
+     - 194.8 ps
+     - 233.1 ps
+     - 38.3 ps
 
 Port timing
 -----------
@@ -226,26 +226,26 @@ it gives the offset at SS and at FF, taken against the mean late arrival of the 
 or read that SRAM. It also gives the worst setup path at SS and the worst hold path at FF among the paths
 that the pin launches or captures, with both ends and the slack. Each corner is timed in a session of its
 own on parasitics that are extracted, written to SPEF and read back, with the func constraints and their
-derates. Run P10 gave these figures on its routed and filled layout (``runs/offsets_p10.rst`` holds the
+derates. Run P11 gave these figures on its routed and filled layout (``runs/offsets_p11.rst`` holds the
 whole table):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Run P10
+     - Run P11
      - Where
    * - offset at SS
-     - 53.4 to 85.2 ps early
+     - 53.2 to 83.6 ps early
      - ``receive[0]`` read clock to ``injector.masks[2]``
    * - offset at FF
-     - 21.7 to 50.6 ps early
+     - 21.7 to 49.3 ps early
      - ``receive[0]`` read clock to ``injector.masks[2]``
    * - worst setup slack at SS
-     - +253.5 ps
+     - +252.8 ps
      - read data of ``receive[0].deskew_ram`` into ``aligned_data[108]_reg``
    * - worst hold slack at FF
-     - +22.1 ps
+     - +22.0 ps
      - write data of ``analyzer.logger_unit.log_half[0]`` from ``entry_positions[46]_reg``
 
 The offsets lie inside the tile and the timing models include them, so the chip adds no constraint for

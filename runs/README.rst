@@ -112,6 +112,17 @@ excluded.
      - 0 router violations, DRC pass
      - 12,512.1
 
+   * - P11
+     - 0f24e6b (chains regrouped by clock leaf), from an empty checkout with ``make signoff`` in one go
+     - filled, ECO routed, streamed, whole sign-off run: SIGNOFF PASS; the hold-buffer share's bad input
+       failed to spoil the layout (fixed at 76d2d2c)
+     - +6.9 (sign-off, SS), +6.9 in the flow's final report
+     - 0.0
+     - +4.9 ps at FF, 1,364 hold buffers (1.14%)
+     - 0
+     - 0 router violations, DRC pass
+     - 12,225.9
+
 The RTL is frozen as of commit 9f5ee0f. Runs from P7 on use that RTL, and a later RTL change needs a
 reason from a report, a review finding or a failing test.
 
@@ -128,5 +139,8 @@ Records:
   ``clock_report_p8.rst`` and ``signoff.csv`` (the run's figures, written by ``signoff run --record``).
 - ``007_closure_p9.rst``: the closure run, with a fix for each class of miss that P8 left, and the drop
   maps ``ir_p8.png`` and ``ir_p9.png``.
-- ``008_closure_p10.rst``: the run that signed off, with the routed ECO's retry, the configuration
+- ``008_closure_p10.rst``: the first run that signed off, with the routed ECO's retry, the configuration
   inputs' reference register, the copied gates' ``scan_en`` branches and leaves of 16 registers.
+- ``009_closure_p11.rst``: the run of the release, with the chains regrouped by clock leaf after the tree,
+  which met the utilization target, with ``clock_report_p11.rst``, ``offsets_p11.rst`` and
+  ``routed_p11.png``.
