@@ -1,8 +1,10 @@
 DESIGN ?= karakul_fec
 FLOW_DIR ?= flow
 BUILD_DIR ?= build/$(DESIGN)
-THREADS ?= 6
-CPUS ?= 0-5
+# Detailed routing and repair differ between thread counts, so the released layout is built at 12 threads on
+# cores 0 to 11. Detailed routing takes about 32 GB.
+THREADS ?= 12
+CPUS ?= 0-11
 RTL_FILES ?= rtl/karakul_pkg.sv $(filter-out rtl/karakul_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 export DESIGN FLOW_DIR BUILD_DIR THREADS CHIEN_POSITIONS RTL_FILES
@@ -63,45 +65,38 @@ eco: $(BUILD_DIR)/11_eco.odb
 # CLOCK TREE AND ROUTING STAGES
 # Hold is repaired in a session with the FF views alone, every other stage times at SS.
 $(BUILD_DIR)/12_clock_tree.odb: $(BUILD_DIR)/11_eco.odb $(FLOW_DIR)/lib/clock_tree.tcl
-$(BUILD_DIR)/13_setup_repair.odb: $(BUILD_DIR)/12_clock_tree.odb $(FLOW_DIR)/lib/setup_repair.tcl
+$(BUILD_DIR)/13_setup_repair.odb: $(BUILD_DIR)/12_clock_tree.odb $(FLOW_DIR)/lib/setup_repair.tcl $(BUILD_DIR)/reports/12_clock_slew.txt
 $(BUILD_DIR)/14_hold_repair.odb: $(BUILD_DIR)/13_setup_repair.odb $(FLOW_DIR)/lib/hold_repair.tcl
 $(BUILD_DIR)/15_global_route.odb: $(BUILD_DIR)/14_hold_repair.odb $(FLOW_DIR)/lib/global_route.tcl
 $(BUILD_DIR)/16_detail_route.odb: $(BUILD_DIR)/15_global_route.odb $(FLOW_DIR)/lib/detail_route.tcl
 $(BUILD_DIR)/17_fill.odb: $(BUILD_DIR)/16_detail_route.odb $(FLOW_DIR)/lib/fill.tcl
 
+# The lane and transmit trees are held to their slew target before anything is built on them.
+$(BUILD_DIR)/reports/12_clock_slew.txt: $(BUILD_DIR)/12_clock_tree.odb $(FLOW_DIR)/lib/clock_slew.tcl $(FLOW_DIR)/lib/common.tcl $(BLOCK_FILES)
+	$(OPENROAD) -log $(BUILD_DIR)/logs/12_clock_slew.log $(FLOW_DIR)/lib/clock_slew.tcl
+
 # ROUTED ECO
-# Slew, setup and the hold misses that routing leaves are mended on the routed database. Every stage after
-# routing times on parasitics written out and read back, as sign-off reads them, and hold at FF is found in a
-# session with only the FF views loaded.
-ECO_SPEF = $(BUILD_DIR)/17_fill.spef
-HOLD_ENDPOINTS = $(BUILD_DIR)/17_hold_endpoints.txt
-export ECO_SPEF HOLD_ENDPOINTS
+# Slew, setup and the hold misses that routing leaves are mended on the routed database, in rounds. Each round
+# times the layout on parasitics written out and read back, in both modes at SS, TT and FF with one corner a
+# session, edits it and routes it again. The rounds end when setup and hold are met, and the stage fails with
+# a message when they are not met after ECO_ROUNDS.
+ECO_ROUNDS = 3
+ECO_ROUTE_ATTEMPTS = 4
+export ECO_ROUNDS ECO_ROUTE_ATTEMPTS
 
 $(BUILD_DIR)/%.spef: $(BUILD_DIR)/%.odb $(FLOW_DIR)/lib/extract.tcl
 	EXTRACT_STAGE=$* $(OPENROAD) -log $(BUILD_DIR)/logs/$*_extract.log $(FLOW_DIR)/lib/extract.tcl
 
-$(HOLD_ENDPOINTS): $(BUILD_DIR)/17_fill.odb $(ECO_SPEF) $(FLOW_DIR)/lib/hold_endpoints.tcl
-	$(OPENROAD) -log $(BUILD_DIR)/logs/17_hold_endpoints.log $(FLOW_DIR)/lib/hold_endpoints.tcl
+ECO_SCRIPTS = $(addprefix $(FLOW_DIR)/lib/,routed_eco.sh extract.tcl eco_timing.tcl routed_eco.tcl eco_route.tcl common.tcl)
+$(BUILD_DIR)/18_eco.odb: $(BUILD_DIR)/17_fill.odb $(ECO_SCRIPTS) $(BLOCK_FILES)
+	rm -f $(BUILD_DIR)/18_eco_*.odb
+	OPENROAD="$(OPENROAD)" sh $(FLOW_DIR)/lib/routed_eco.sh
 
-$(BUILD_DIR)/18_eco_edit.odb: $(BUILD_DIR)/17_fill.odb $(ECO_SPEF) $(HOLD_ENDPOINTS) $(FLOW_DIR)/lib/routed_eco.tcl
-
-# The router can stop on a pin without access (DRT-1231) next to the ECO's cells. Each attempt adds the pin
-# that stopped the one before to the list whose nets are routed again, and a stop without a new pin fails.
-ECO_ACCESS_PINS = $(BUILD_DIR)/18_eco_access_pins.txt
-ECO_ROUTE_ATTEMPTS = 4
-export ECO_ACCESS_PINS
-
-$(BUILD_DIR)/18_eco.odb: $(BUILD_DIR)/18_eco_edit.odb $(FLOW_DIR)/lib/eco_route.tcl $(FLOW_DIR)/lib/common.tcl $(BLOCK_FILES)
-	rm -f $(ECO_ACCESS_PINS)
-	touch $(ECO_ACCESS_PINS)
-	for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
-	  log=$(BUILD_DIR)/logs/18_eco_route_$$attempt.log; \
-	  $(OPENROAD) -log $$log $(FLOW_DIR)/lib/eco_route.tcl && exit 0; \
-	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $$log | head -1); \
-	  if [ -z "$$pin" ] || grep -qxF "$$pin" $(ECO_ACCESS_PINS); then exit 1; fi; \
-	  echo "$$pin" >> $(ECO_ACCESS_PINS); \
-	done; \
-	exit 1
+# STAGE DIGESTS
+# Cells, nets, wire length, global routes and the DEF of every stage database, to find where two builds part.
+.PHONY: digests
+digests:
+	$(OPENROAD_PYTHON) scripts/stage_digest.py $(BUILD_DIR) $(BUILD_DIR)/reports/digests.txt
 
 # FINAL TIMING
 # Setup and hold of the routed database in each mode at SS and FF, one session each, for the runs table.

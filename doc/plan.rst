@@ -628,6 +628,15 @@ core sink at SS, offsets included, and we aim at 300 ps. That is about 110 ps of
 the centre, 130 ps of balanced tree over the other 185 um to the northeast corner, and 60 ps through the
 clock gates and leaf buffers. Skew among core flops stays within 80 ps apart from scheduled offsets.
 
+Every register hangs on a leaf of at most 16, driven either by a leaf buffer or by a clock gate, so every
+leaf sits one cell below the bottom of the tree. A gated bank larger than one leaf gets a copy of its gate
+on the same enable for each further leaf. A gate that drove leaf buffers would put one cell more on its
+branch, and the tree would then be balanced to those branches, with delay cells on every other leaf.
+
+The lane and transmit trees come from the tree builder, with every buffer that drives registers moved to
+the centre of its registers. They are held to 45 ps of clock pin slew at TT on placement wires before
+anything is built on them, which leaves room under the 60 ps limit for routing.
+
 Offsets are early only. Each RAM clock pin is taken off the tree before it is built and hung on it
 afterwards, higher up, by at most 100 ps. An early RAM clock gives the read paths that time, and it also
 eases the 50 ps input hold of the RAM, because the registers that launch into the RAM are clocked later

@@ -6,6 +6,7 @@ INSERTION_MAX_PS = 350.0               # at SS, from the corner pin, offsets inc
 SKEW_MAX_PS = 80.0                     # among core registers
 OFFSET_MAX_PS = 100.0                  # early only
 CORNERS = ("SS", "FF")
+LOCAL_CLOCKS = ("rx_clk0", "rx_clk1", "rx_clk2", "rx_clk3", "tx_clk")
 TCL = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_report.tcl")
 
 failures = []
@@ -27,18 +28,29 @@ def measure(database, corner):
         cannot_run(f"the {corner} session failed")
     sinks = []
     offsets = []
+    local_sinks = {}
+    slews = {}
     parasitics = "none"
     for line in result.stdout.splitlines():
         fields = line.split("\t")
         if fields[0] == "sink":
             sinks.append((fields[1], float(fields[2]), float(fields[3])))
+        elif fields[0] == "local":
+            local_sinks.setdefault(fields[1], []).append((fields[2], float(fields[3]), float(fields[4])))
+        elif fields[0] == "slew":
+            slews.setdefault(fields[1], []).append((fields[2], float(fields[3])))
         elif fields[0] == "offset":
             offsets.append(fields[1:])
         elif fields[0] == "parasitics":
             parasitics = fields[1]
     if not sinks:
         cannot_run(f"no core_clk register found at {corner}")
-    return sinks, offsets, parasitics
+    missing = [clock for clock in LOCAL_CLOCKS if clock not in local_sinks]
+    if missing:
+        cannot_run(f"no register found on {', '.join(missing)} at {corner}")
+    if corner == "TT" and sorted(slews) != sorted(LOCAL_CLOCKS + ("core_clk",)):
+        cannot_run(f"clock pin slews at TT found for {', '.join(sorted(slews)) or 'no clock'}")
+    return sinks, offsets, parasitics, local_sinks, slews
 
 
 def number(text):
@@ -100,8 +112,10 @@ def main():
     offset_data = {}
     kinds = set()
     for corner in CORNERS:
-        sinks, offsets, parasitics = measure(database, corner)
+        sinks, offsets, parasitics, local_sinks, _ = measure(database, corner)
         kinds.add(parasitics)
+        if corner == "SS":
+            clock_sinks = dict(local_sinks, core_clk=sinks)
         latest = max(sinks, key=lambda sink: sink[2])
         earliest = min(sinks, key=lambda sink: sink[2])
         skew = latest[2] - earliest[2]
@@ -143,12 +157,28 @@ def main():
             slack(entry, "FF", "write_hold"),
         ])
 
+    # Clock pin slew is judged by sign-off at TT. It is listed here beside each tree's spread, so that a tree
+    # that the flow left near the limit shows.
+    _, _, _, _, slews = measure(database, "TT")
+    clock_rows = []
+    for clock in ("core_clk",) + LOCAL_CLOCKS:
+        arrivals = clock_sinks[clock]
+        latest = max(arrivals, key=lambda sink: sink[2])
+        earliest = min(arrivals, key=lambda sink: sink[2])
+        worst_slew = max(slews[clock], key=lambda entry: entry[1])
+        clock_rows.append([clock, str(len(arrivals)), f"{earliest[2]:.1f}", f"{latest[2]:.1f}",
+                           f"{latest[2] - earliest[2]:.1f}", f"{worst_slew[1]:.1f}", f"``{worst_slew[0]}``"])
+
     text = "Clock report\n============\n\n"
     text += (f"Database ``{database}``, parasitics {' and '.join(sorted(kinds))}. Arrivals are the late rising "
              "arrivals of core_clk with the constraint derates, in ps from the corner pin. An offset is the mean "
              "arrival of the registers that write or read a macro less the arrival at its clock pin.\n\n")
     text += table("core_clk registers", ["Corner", "Registers", "Earliest", "Latest", "Skew", "Latest register"],
                   insertion_rows) + "\n"
+    text += ("Every clock's registers at SS, with the worst slew at a register clock pin at TT. Lane and transmit "
+             "arrivals count from their own clock ports.\n\n")
+    text += table("Register clocks", ["Clock", "Registers", "Earliest SS", "Latest SS", "Skew SS", "Worst slew TT",
+                                      "Pin"], clock_rows) + "\n"
     text += table("Scheduled clock offsets",
                   ["Clock pin", "Offset SS", "Offset FF", "Read path", "Setup SS", "Hold FF", "Write path",
                    "Setup SS", "Hold FF"], offset_rows)

@@ -28,10 +28,9 @@ if {[$clock_net getWire] ne "NULL"} {
 }
 sta::worst_slack_cmd max
 
-# The rising arrival of the clock at a pin, early or late, from clock tags alone, since clock gates also pass
+# The rising arrival of a clock at a pin, early or late, from clock tags alone, since clock gates also pass
 # data arrivals from their enables.
-proc clock_arrival {pin side} {
-  global clock_name
+proc clock_arrival {pin side {clock_name core_clk}} {
   set found ""
   set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
   while {[$paths has_next]} {
@@ -73,6 +72,26 @@ foreach pin [sta::all_registers -clock_pins] {
   set early [clock_arrival $pin min]
   dict set late_of [get_full_name $inst] $late
   puts [format "sink\t%s\t%.2f\t%.2f" [get_full_name $pin] $early $late]
+}
+
+# LANE AND TRANSMIT CLOCKS
+# At TT every register clock pin also gives its slew, on every clock.
+foreach pin [sta::all_registers -clock_pins] {
+  set inst [$pin instance]
+  if {[is_macro $inst] || [string match ICG* [get_property $inst ref_name]]} continue
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1} continue
+  set pin_clock [get_name [lindex $clocks 0]]
+  if {$corner eq "TT"} {
+    puts [format "slew\t%s\t%s\t%.2f" $pin_clock [get_full_name $pin] [get_property $pin slew_max]]
+  }
+  if {$pin_clock eq $clock_name} continue
+  set late [clock_arrival $pin max $pin_clock]
+  if {$late eq ""} continue
+  puts [format "local\t%s\t%s\t%.2f\t%.2f" $pin_clock [get_full_name $pin] [clock_arrival $pin min $pin_clock] $late]
+}
+if {$corner eq "TT"} {
+  exit
 }
 
 # SCHEDULED OFFSETS

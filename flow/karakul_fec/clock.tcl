@@ -13,7 +13,6 @@ set clock_delay_cell BUFx2_ASAP7_75t_L        ;# one balancing step, about 25 ps
 
 # TREE SHAPE
 set clock_leaf_size 16                  ;# 74 ps of slew at TT on far registers at 32, 65 ps at 20
-set clock_gate_fanout 4                 ;# leaf buffers on one gate, larger branches get a copy of the gate
 set clock_node_fanout 4
 set clock_node_taps 12                  ;# gates and leaf buffers on one bottom node
 set clock_trunk_segment 100.0           ;# um between trunk buffers
@@ -22,3 +21,9 @@ set clock_trunk_segment 100.0           ;# um between trunk buffers
 # Every SRAM clock pin on core_clk is tapped early by this much against the registers, within the 100 ps allowed.
 set ram_clock_offset_ps 70
 set ram_clock_offset_max_ps 100
+
+# LANE AND TRANSMIT TREES
+# Their slew target leaves room under sign-off's 60 ps for routing, which took one transmit leaf from 52 ps in
+# run P11 to 141 ps in a rebuild of the same placement.
+set local_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk}
+set local_clock_slew_ps 45              ;# worst register clock pin at TT, wires estimated from placement

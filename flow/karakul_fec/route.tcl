@@ -1,7 +1,9 @@
 # HOLD REPAIR
 set fast_corner FF
 set hold_cells */HB*_ASAP7_75t_L        ;# delay cells, freed for hold repair alone
-set hold_margin_ps 10                   ;# routing moves hold at FF by a few ps either way
+# Routing took at most 5.8 ps of hold at FF from 99.9% of the 3,869 endpoints under 15 ps in runs P11 and P12,
+# and 19.5 ps from one, which the routed ECO mends. Each ps of margin above 10 costs 140 to 290 more endpoints.
+set hold_margin_ps 10
 
 # GLOBAL ROUTE
 set route_adjustment 0.25               ;# the platform's figure on M2 to M7
@@ -14,6 +16,7 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set gds_empty_cells {fakeram.*|fakeregfile.*}
 
 # ROUTED ECO
-set eco_hold_margin_ps 2                ;# endpoints below this at FF get a delay cell
+set eco_hold_margin_ps 2                ;# endpoints below this get delay cells
 set eco_hold_cell HB1xp67_ASAP7_75t_L
-set eco_hold_setup_room_ps 60
+set eco_hold_step_ps 12                 ;# a little under one cell's delay at FF, so that the count rounds up
+set eco_hold_setup_room_ps 60           ;# setup slack at SS that each cell needs

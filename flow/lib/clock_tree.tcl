@@ -45,6 +45,15 @@ proc loads_of {net} {
   return $loads
 }
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
 # Pins are split in count groups of nearly equal size, each time across the longer side of their box.
 proc split_pins {pins count} {
   if {$count <= 1} {
@@ -101,10 +110,13 @@ foreach inst [$block getInsts] {
 puts "clock tree: [llength $ram_pins] SRAM clock pins detached"
 
 # GATED BRANCHES
-# Each clock gate is upsized and drives its registers itself, or up to four leaf buffers. A
-# larger branch gets copies of the gate on the same enable, so no branch has a buffer level above its leaves.
+# Each clock gate is upsized and drives one leaf of registers itself, and a larger bank gets a copy of the gate
+# on the same enable for every further leaf. A gate that drove leaf buffers put one cell more between the tree
+# and its registers than a leaf buffer does, so the tree was balanced to those branches and every other leaf
+# took about three delay cells to wait for them (runs P10 and P11).
 set taps {}
 set leaf_count 0
+set gate_copies 0
 foreach gate [$block getInsts] {
   if {![is_gate $gate] || [[$gate findITerm CLK] getNet] ne $core_clock} continue
   $gate swapMaster $gate_master
@@ -117,37 +129,16 @@ foreach gate [$block getInsts] {
   }
   if {![llength $registers]} continue
   set groups [split_pins $registers [expr {int(ceil(double([llength $registers]) / $clock_leaf_size))}]]
-  if {[llength $groups] == 1} {
-    place_at $gate [centroid $registers]
-    lappend taps [list [$gate findITerm CLK] $registers]
-    continue
-  }
-  set leaves {}
-  foreach group $groups {
-    set leaf [add_driver $leaf_master clock_leaf_[incr leaf_count] $group]
-    lappend leaves [$leaf findITerm A]
-  }
-  set copies [split_pins $leaves [expr {int(ceil(double([llength $leaves]) / $clock_gate_fanout))}]]
+  place_at $gate [centroid [lindex $groups 0]]
+  lappend taps [list [$gate findITerm CLK] [lindex $groups 0]]
   set copy_count 0
-  foreach copy $copies {
-    if {$copy_count == 0} {
-      set driver $gate
-      foreach leaf_input $copy {
-        $leaf_input connect $branch
-      }
-      place_at $gate [centroid $copy]
-    } else {
-      set driver [add_driver $gate_master [$gate getName]_copy$copy_count $copy GCLK]
-      foreach pin {CLK ENA SE} {
-        [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
-      }
+  foreach group [lrange $groups 1 end] {
+    set copy [add_driver $gate_master [$gate getName]_copy[incr copy_count] $group GCLK]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
-    set registers {}
-    foreach leaf_input $copy {
-      lappend registers {*}[loads_of [[[$leaf_input getInst] findITerm Y] getNet]]
-    }
-    lappend taps [list [$driver findITerm CLK] $registers]
-    incr copy_count
+    lappend taps [list [$copy findITerm CLK] $group]
+    incr gate_copies
   }
 }
 
@@ -162,7 +153,7 @@ foreach group [split_pins $direct [expr {int(ceil(double([llength $direct]) / $c
   set leaf [add_driver $leaf_master clock_leaf_[incr leaf_count] $group]
   lappend taps [list [$leaf findITerm A] $group]
 }
-puts "clock tree: [llength $taps] taps, $leaf_count leaf buffers, [llength $direct] registers without a gate"
+puts "clock tree: [llength $taps] taps, $gate_copies gate copies, $leaf_count leaf buffers, [llength $direct] registers without a gate"
 
 # TREE NODES
 # Taps are split four ways per level until a bottom node drives at most twelve of them, so every tap sits at
@@ -217,11 +208,48 @@ foreach inst [$block getInsts] {
 
 # LANE AND TRANSMIT TREES
 set local_trees {}
-foreach clock {rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk} {
+foreach clock $local_clocks {
   lappend local_trees [[[$block findBTerm $clock] getNet] getName]
 }
 clock_tree_synthesis -clk_nets $local_trees -root_buf $clock_tree_cell -buf_list $clock_leaf_cell \
   -sink_clustering_enable -sink_clustering_size $clock_leaf_size -repair_clock_nets
+
+# The tree builder can leave a buffer that drives registers at a branch point of its grid. One such buffer
+# stood 25 to 35 um from its 17 transmit registers, which saw 141 ps of slew at TT in a routed rebuild. Every
+# buffer that drives registers is moved to their centre, with the load cells that the builder hung beside it.
+set moved 0
+foreach clock_net_name $local_trees {
+  set pending [list [$block findNet $clock_net_name]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set registers {}
+    set dummies {}
+    foreach load [loads_of $net] {
+      set inst [$load getInst]
+      if {[is_register_clock $load]} {
+        lappend registers $load
+      } elseif {[string match clkload* [$inst getName]]} {
+        lappend dummies $inst
+      } elseif {![[$inst getMaster] isBlock]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+    set driver [driver_of $net]
+    if {![llength $registers] || $driver eq "NULL"} continue
+    set point [centroid $registers]
+    place_at $driver $point
+    foreach dummy $dummies {
+      place_at $dummy $point
+    }
+    incr moved
+  }
+}
+puts "clock tree: $moved lane and transmit leaf buffers moved to their registers"
 
 global_connect
 detailed_placement
@@ -261,15 +289,6 @@ proc mean_arrival {iterms} {
     set sum [expr {$sum + [clock_arrival $iterm]}]
   }
   return [expr {$sum / [llength $iterms]}]
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
 }
 
 proc add_delay {iterm steps} {

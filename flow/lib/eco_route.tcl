@@ -1,7 +1,8 @@
 source $::env(FLOW_DIR)/lib/common.tcl
 source $block_dir/route.tcl
 set ::clock_tree_built 1
-open_stage 18_eco_edit
+set round $::env(ECO_ROUND)
+open_stage 18_eco_edit_$round
 set block [ord::get_db_block]
 
 # PINS WITHOUT ACCESS
@@ -33,7 +34,7 @@ foreach pin_name $access_pins {
 }
 puts "routed ECO: [llength $access_pins] pins without access, wires of $cleared nets destroyed"
 
-detailed_route -output_drc $build_dir/reports/18_route_drc.rpt -verbose 1
+detailed_route -output_drc $build_dir/reports/18_route_drc_$round.rpt -verbose 1
 
 # FILL
 filler_placement [filler_masters]
@@ -41,4 +42,4 @@ check_placement -verbose
 global_connect
 check_gates
 
-save_stage 18_eco
+save_stage 18_eco_$round

@@ -21,7 +21,6 @@ repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $max_repair_ut
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 check_gates

@@ -3,7 +3,9 @@ source $block_dir/route.tcl
 set ::clock_tree_built 1
 # The parasitics come from a session of their own, because extraction here would drop the router's patches
 # from the database that this stage saves.
-open_stage 17_fill $::env(ECO_SPEF)
+set base $::env(ECO_BASE)
+set round $::env(ECO_ROUND)
+open_stage $base $build_dir/$base.spef
 set block [ord::get_db_block]
 proc net_pins {} {
   set pins {}
@@ -35,27 +37,39 @@ repair_design -max_utilization $max_repair_utilization -slew_margin $repair_slew
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $max_repair_utilization
 
-# HOLD AT FF
-# The endpoints that missed hold at FF on the same parasitics each get one delay cell ahead of them (about
-# 15 ps at FF), where the SS setup slack leaves room for one (about 40 ps at SS).
+# HOLD
+# Every endpoint under the hold margin in either mode at any corner gets delay cells ahead of it, one for each
+# step that it lacks at FF, as far as its setup slack at SS pays for them (about 40 ps a cell).
 unset_dont_use [get_lib_cells */$eco_hold_cell]
-set handle [open $::env(HOLD_ENDPOINTS) r]
-set hold_pins [lsearch -all -inline -not [split [read $handle] \n] {}]
-close $handle
+set hold_slack {}
+foreach report [glob $build_dir/reports/${base}_timing_*.txt] {
+  set handle [open $report r]
+  foreach line [split [read $handle] \n] {
+    if {[lindex $line 0] ne "hold"} continue
+    lassign $line kind pin_name slack
+    if {![dict exists $hold_slack $pin_name] || $slack < [dict get $hold_slack $pin_name]} {
+      dict set hold_slack $pin_name $slack
+    }
+  }
+  close $handle
+}
 set index 0
-foreach line $hold_pins {
-  lassign $line pin_name hold_slack
+dict for {pin_name slack} $hold_slack {
   set pin [get_pins $pin_name]
   set setup_slack [get_property $pin slack_max]
-  if {$setup_slack < $eco_hold_setup_room_ps} {
-    puts "routed ECO: $pin_name keeps its hold miss of $hold_slack ps, setup slack $setup_slack ps"
+  set needed [expr {int(ceil(($eco_hold_margin_ps - $slack) / $eco_hold_step_ps))}]
+  set count [expr {min($needed, int(floor($setup_slack / $eco_hold_setup_room_ps)))}]
+  if {$count < 1} {
+    puts "routed ECO: $pin_name keeps its hold slack of $slack ps, setup slack $setup_slack ps"
     continue
   }
-  incr index
-  insert_buffer -load_pins $pin -buffer_cell [get_lib_cells */$eco_hold_cell] \
-    -buffer_name eco_hold_$index -net_name eco_hold_$index
+  for {set cell 0} {$cell < $count} {incr cell} {
+    incr index
+    insert_buffer -load_pins $pin -buffer_cell [get_lib_cells */$eco_hold_cell] \
+      -buffer_name eco_hold_${round}_$index -net_name eco_hold_${round}_$index
+  }
 }
-puts "routed ECO: $index delay cells for hold"
+puts "routed ECO: $index delay cells for hold at [dict size $hold_slack] endpoints"
 
 # LEGALIZATION
 # Only new and resized cells move, so the routes of the other nets stay as they are. A resized cell kept
@@ -139,6 +153,6 @@ foreach inst $changed_cells {
 }
 destroy_wires $reroute
 puts "routed ECO: [llength $changed_cells] cells changed, [dict size $reroute] nets to route again"
-global_route -end_incremental -congestion_report_file $build_dir/reports/18_congestion.rpt
+global_route -end_incremental -congestion_report_file $build_dir/reports/18_congestion_$round.rpt
 
-save_stage 18_eco_edit
+save_stage 18_eco_edit_$round

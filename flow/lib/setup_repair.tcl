@@ -149,8 +149,9 @@ unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $synth_dont_use
 repair_timing -setup -sequence vt_swap -setup_margin $setup_margin_ps
 
+# No mirroring after the tree. optimize_mirroring flipped one cell in one build of the same database and
+# not in another (runs P11 and P12), and every stage after it parted from there.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 check_gates
