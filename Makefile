@@ -303,6 +303,23 @@ scan-check-fault: $(SCAN_DB) $(SCAN_CELLS)
 model-test:
 	python3 model/test_model.py
 
+# COUNTER INTERVAL ECO
+# The counter interval of release 1.3 is an ECO of release 1.2's layout. Its RTL, model, interface and
+# testbench change is a patch applied to a copy of the sources, so that the frozen sources keep rebuilding
+# the released layout. The copy's testbench, coverage, mutants, model and reset checks run on the patch.
+ECO_SOURCES = build/eco/sources
+.PHONY: eco-sources eco-check
+eco-sources:
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r Makefile design.json rtl tb model tests signoff flow scripts doc $(ECO_SOURCES)
+	patch -p1 -s -d $(ECO_SOURCES) < eco/counter_interval.patch
+
+eco-check: eco-sources
+	cd $(ECO_SOURCES) && $(RUN) signoff run signoff/$(DESIGN).toml -j $(THREADS) --only bench,coverage,mutants \
+	  --out $(CURDIR)/build/eco/signoff
+	$(MAKE) -C $(ECO_SOURCES) model-test reset-check reset-check-fault CPUS=$(CPUS) THREADS=$(THREADS)
+
 # CONTINUOUS INTEGRATION
 # CI places the tile, stitches the chains and legalizes, then holds that database to the constraints and the
 # floorplan. Global placement alone leaves cells in the macro keep-outs, which the floorplan check refuses.

@@ -142,3 +142,66 @@ carry the fix. The last column names the bench run (``test=``), flow run or scri
        64-bit mask word takes two beats and no payload can look like a header.
      - ``test=reset_core`` (reset during a mask write whose payload words each decode as a valid header),
        ``test=protocol`` (payload beat with bit 63 set gets FORMAT)
+
+Counter interval ECO
+--------------------
+
+The counter interval of release 1.3 was reviewed in the same way, against the signed-off interface, RTL,
+ECO stage and sign-off configuration. The bench cases named below live in the ECO's patch
+(``eco/counter_interval.patch``) and run on the patched copy with ``make eco-check``. The flow runs named
+for E2 to E4 belong to the ECO stage, which is not built yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - The register bank decodes only the low three address bits, so writing 0x00000001 to
+       ``COUNTER_CONTROL`` at 0x0009 also lands in ``CONTROL`` at 0x0001, where it sets ``TAP_POST`` and
+       clears ``STAT_EN`` and ``LOG_UNCORRECTABLE``.
+     - serious
+     - The upper twelve address bits are checked ahead of the bank and the low four inside it, so every
+       write select covers the whole word address.
+     - ``test=protocol`` (six ``COUNTER_CONTROL`` values, every writable register read back unchanged),
+       the register check of every run (0x0008 to 0x0009 served); equiv and rtl on the ECO netlist
+       (not run yet)
+   * - E2
+     - Two new flops stitched into a core chain of 880 make the scan check fail, because its monitor takes
+       each chain's length from the base's chain report, and a flop stitched into the nearest chain adds
+       shift steps between clock leaves, which cost P10 its hold buffers.
+     - serious
+     - Each new flop joins the chain next to a flop on its own clock leaf, and the ECO stage writes the
+       chain report again.
+     - ``make scan-check`` and its fault case on the ECO database, hold-buffer share (not run yet)
+   * - E3
+     - The routed repair of release 1.1 locks only cells whose master and place are unchanged, so a
+       resized start cell can move, which [frozen] placement refuses. It also routes again every net
+       beside a changed cell (1,819 nets for 52 cells in P11), so a target of only the changed nets
+       cannot hold.
+     - serious
+     - The ECO's repair locks every start cell and only adds cells or swaps a cell within its footprint.
+       The target for rerouted nets counts the neighbours that the router takes again.
+     - [frozen] in the ECO's configuration, cells and nets against the ECO's targets in its run record
+       (not run yet)
+   * - E4
+     - ``make signoff`` at another thread count rebuilds a base that differs from the signed-off one, and
+       a clean rebuild of release 1.1 at the same thread count missed hold at FF and clock slew at TT, so
+       the ECO could edit a database that never signed off.
+     - serious
+     - Release 1.2 pins the thread count and CPU set in the Makefile, and its routed ECO repeats until
+       setup and hold are met. The ECO runs only on a base that signs off and matches release 1.2's
+       recorded figures.
+     - two clean rebuilds of release 1.2, base sign-off and record check before the ECO stage (not run
+       yet)
+   * - E5
+     - With 15 corrected symbols in every codeword at line rate, ``CORRECTED_SYMBOLS`` saturates after
+       about 14.7 s while ``TOTAL_CW`` counts on, so a long interval reads a low ratio with no flag.
+     - minor
+     - The interface gives the longest interval without saturation (286,331,152 codewords, 14.660 s).
+     - the reference model's self-test (saturation inside an interval, then a clear). No bench case
+       reaches it, since a counter cannot be preloaded and the bench would need 286 million codewords.
