@@ -122,6 +122,16 @@ excluded.
      - 0
      - 0 router violations, DRC pass
      - 12,225.9
+   * - P12
+     - 49f874a (release 1.1 sources), from an empty checkout with the same command as P11
+     - filled, ECO routed, streamed, views and final reports; sign-off run stopped before its verdict to
+       leave memory to P13's router
+     - +6.8 (flow's final report, SS)
+     - 0.0
+     - +4.6 ps at FF, 1,364 hold buffers (1.14%)
+     - 0
+     - 0 router violations, DRC not run
+     - 12,225.9
 
 The RTL is frozen as of commit 9f5ee0f. Runs from P7 on use that RTL, and a later RTL change needs a
 reason from a report, a review finding or a failing test.
@@ -144,3 +154,5 @@ Records:
 - ``009_closure_p11.rst``: the run of the release, with the chains regrouped by clock leaf after the tree,
   which met the utilization target, with ``clock_report_p11.rst``, ``offsets_p11.rst`` and
   ``routed_p11.png``.
+- ``010_rebuild_p12.rst``: a clean rebuild of release 1.1, where two builds of one commit part (the
+  mirroring pass after the tree), the hold change over routing, and the transmit leaf's slew.
