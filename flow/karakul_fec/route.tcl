@@ -20,3 +20,4 @@ set eco_hold_margin_ps 2                ;# endpoints below this get delay cells
 set eco_hold_cell HB1xp67_ASAP7_75t_L
 set eco_hold_step_ps 12                 ;# a little under one cell's delay at FF, so that the count rounds up
 set eco_hold_setup_room_ps 60           ;# setup slack at SS that each cell needs
+set eco_clock_slew_ps 55                ;# register clock pins at TT, against sign-off's 60 ps

@@ -29,9 +29,24 @@ if {$corner eq $slow_corner} {
     incr setup_count
   }
 }
+# CLOCK PIN SLEW
+# At TT every register clock pin over the target is listed, with the slew in place of a slack, because a
+# leaf net that the router took a long way round came within 0.6 ps of the limit in run P13.
+set slew_count 0
+if {$corner eq "TT"} {
+  foreach pin [sta::all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $eco_clock_slew_ps} {
+      puts $handle [format "slew %s %.1f" [get_full_name $pin] $slew]
+      incr slew_count
+    }
+  }
+}
+
 set worst_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set worst_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts $handle [format "worst %s %s setup %.1f hold %.1f" $mode $corner $worst_setup $worst_hold]
 close $handle
-puts [format "%s %s %s: setup %.1f ps (%d misses), hold %.1f ps (%d under %s ps)" $stage $mode $corner \
-  $worst_setup $setup_count $worst_hold $hold_count $eco_hold_margin_ps]
+puts [format "%s %s %s: setup %.1f ps (%d misses), hold %.1f ps (%d under %s ps), %d clock pins over %s ps" \
+  $stage $mode $corner $worst_setup $setup_count $worst_hold $hold_count $eco_hold_margin_ps $slew_count \
+  $eco_clock_slew_ps]

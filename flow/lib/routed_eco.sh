@@ -29,11 +29,14 @@ while :; do
     wait $pid || { echo "routed ECO: a timing session of $base failed"; exit 1; }
   done
   grep -h "^worst" $build/reports/${base}_timing_*.txt
-  misses=$(cat $build/reports/${base}_timing_*.txt | awk '$1 != "worst" && $3 < 0' | wc -l)
+  misses=$(cat $build/reports/${base}_timing_*.txt | awk '$1 == "setup" || ($1 == "hold" && $3 < 0)' | wc -l)
+  slow_pins=$(cat $build/reports/${base}_timing_*.txt | awk '$1 == "slew"' | wc -l)
 
-  # The first round always runs, for slew and the hold margin. Later ones run only while something misses.
-  if [ $round -gt 1 ] && [ $misses -eq 0 ]; then
-    echo "routed ECO: setup and hold met on $base after $((round - 1)) rounds"
+  # The first round always runs, for slew and the hold margin. Later ones run while something misses or a
+  # clock pin is over the slew target. Clock pins still over the target after the last round are left to
+  # sign-off, whose limit lies above it, but a setup or hold miss stops the flow.
+  if [ $round -gt 1 ] && [ $misses -eq 0 ] && { [ $slow_pins -eq 0 ] || [ $round -gt $ECO_ROUNDS ]; }; then
+    echo "routed ECO: setup and hold met on $base after $((round - 1)) rounds, $slow_pins clock pins over the slew target"
     cp $build/$base.odb $build/18_eco.odb
     exit 0
   fi
