@@ -132,6 +132,16 @@ excluded.
      - 0
      - 0 router violations, DRC not run
      - 12,225.9
+   * - P13
+     - 6a36be0 (gate copy per leaf, local leaves at their registers, routed ECO in rounds), from an empty
+       checkout in two make calls
+     - detailed route and fill; the routed ECO's first round was routing when this row was written
+     - +11.6 (detailed route, read-back SPEF, SS)
+     - 0.0
+     - -17.2 ps at FF on the filled layout, before the ECO; 1,148 hold buffers (0.96%)
+     - 0
+     - 0 router violations
+     - 12,231.3 filled, before the ECO
 
 The RTL is frozen as of commit 9f5ee0f. Runs from P7 on use that RTL, and a later RTL change needs a
 reason from a report, a review finding or a failing test.
@@ -156,3 +166,5 @@ Records:
   ``routed_p11.png``.
 - ``010_rebuild_p12.rst``: a clean rebuild of release 1.1, where two builds of one commit part (the
   mirroring pass after the tree), the hold change over routing, and the transmit leaf's slew.
+- ``011_rebuild_p13.rst``: the first rebuild of the release 1.2 flow, with the new tree's insertion, hold
+  buffers and clock pin slew against P11's, up to the routed ECO's first round.
