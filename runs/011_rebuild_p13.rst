@@ -114,8 +114,22 @@ take it. Two fixes were tried after this run:
   whose limit lies above the target, while a setup or hold miss stops the flow. The routing of this edit
   has not been run.
 
+Routed ECO, first round
+-----------------------
+
+The first routing attempt of the round stopped in its third pass (7,466 and 406 violations before it)::
+
+   [ERROR DRT-1231] Pin injector.generators\[0\].generator.shifted_left\[10\]_reg/SE does not have access point
+
+This time the pin is a scan enable, not a scan input. The flop (SDFHx1, MX) stands 16.8 um from the
+nearest of the round's 92 changed cells (a new ``load_slew`` buffer), and its four nets still had their
+wires in ``18_eco_edit_1.odb``. So the stop does not come from a changed neighbour. It fits the idea that
+the router takes the access points of all like instances again from one changed place, though that is not
+shown. The round added the pin to its list and started the second attempt, which destroys the wires of
+that flop's nets.
+
 Not finished
 ------------
 
-At the time of this record the first round's routing was running. Its timing after routing, any further
-round, the sign-off run and the project's own checks of P13 are not in this record.
+At the time of this record the second routing attempt of the first round was running. Its timing after
+routing, any further round, the sign-off run and the project's own checks of P13 are not in this record.
