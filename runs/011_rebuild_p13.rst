@@ -128,8 +128,40 @@ the router takes the access points of all like instances again from one changed 
 shown. The round added the pin to its list and started the second attempt, which destroys the wires of
 that flop's nets.
 
+The second attempt routed clean (7,477, 402, 200, 3 and 0 violations). The round's timing of the result,
+``18_eco_1.odb`` on read-back parasitics, met setup and hold in both modes at every corner, so the ECO
+ended after one round::
+
+   worst func FF setup 263.1 hold 4.3
+   worst func SS setup 11.6 hold 11.9
+   worst func TT setup 180.0 hold 9.3
+   worst scan_shift FF setup 4276.2 hold 4.3
+
+Clock pin slew at TT on that layout, read back: core_clk 58.8 ps at worst
+(``injector.stage_data[25]_reg``, six pins over 55 ps), tx_clk 21.7 ps and rx_clk0 to 3 at most 11.0 ps.
+P13 was built before the routed ECO learnt to route slow leaf nets again, so its leaf kept its long route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed layout after the ECO
+     - P11
+     - P13
+   * - setup at SS (flow, read back)
+     - +6.9 ps
+     - +11.6 ps
+   * - hold at FF, TT and SS
+     - +4.9, +13.4, +24.9 ps (sign-off)
+     - +4.3, +9.3, +11.9 ps (flow, both modes)
+   * - hold buffers before the ECO
+     - 1,363
+     - 1,148, and 10 delay cells in the ECO
+   * - worst clock pin slew at TT
+     - 52.0 ps (tx)
+     - 58.8 ps (core), 21.7 ps (tx)
+
 Not finished
 ------------
 
-At the time of this record the second routing attempt of the first round was running. Its timing after
-routing, any further round, the sign-off run and the project's own checks of P13 are not in this record.
+At the time of this record P13 had gone on to the GDS, the views and the sign-off run, whose verdict, and
+the project's own checks, are not in this record.

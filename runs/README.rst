@@ -135,10 +135,11 @@ excluded.
    * - P13
      - 6a36be0 (gate copy per leaf, local leaves at their registers, routed ECO in rounds), from an empty
        checkout in two make calls
-     - detailed route and fill; the routed ECO's first round was routing when this row was written
-     - +11.6 (detailed route, read-back SPEF, SS)
+     - routed ECO met setup and hold after one round (second routing attempt after DRT-1231); sign-off
+       run started, verdict not recorded
+     - +11.6 (routed ECO's timing, read-back SPEF, SS)
      - 0.0
-     - -17.2 ps at FF on the filled layout, before the ECO; 1,148 hold buffers (0.96%)
+     - +4.3 ps at FF, +9.3 at TT, +11.9 at SS; 1,148 hold buffers and 10 ECO delay cells
      - 0
      - 0 router violations
      - 12,231.3 filled, before the ECO
