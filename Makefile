@@ -82,7 +82,9 @@ $(BUILD_DIR)/reports/12_clock_slew.txt: $(BUILD_DIR)/12_clock_tree.odb $(FLOW_DI
 # a message when they are not met after ECO_ROUNDS.
 ECO_ROUNDS = 3
 ECO_ROUTE_ATTEMPTS = 4
-export ECO_ROUNDS ECO_ROUTE_ATTEMPTS
+# Sign-off's limit of clock pin slew at TT. A round after the first runs for a clock pin only above it.
+ECO_CLOCK_SLEW_LIMIT_PS = 60
+export ECO_ROUNDS ECO_ROUTE_ATTEMPTS ECO_CLOCK_SLEW_LIMIT_PS
 
 $(BUILD_DIR)/%.spef: $(BUILD_DIR)/%.odb $(FLOW_DIR)/lib/extract.tcl
 	EXTRACT_STAGE=$* $(OPENROAD) -log $(BUILD_DIR)/logs/$*_extract.log $(FLOW_DIR)/lib/extract.tcl
@@ -330,20 +332,31 @@ ci:
 
 # SIGN-OFF
 # From an empty build folder this rebuilds the tile to GDS and its hand-off views, then runs the sign-off
-# command and the project's own checks on the routed database. Every check runs even after one has failed,
-# and the target fails if any did. SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+# command and the project's own checks on the routed database. The stages up to the routed ECO run one after
+# the other. The GDS, views and final reports after them are independent timing sessions of 4 to 6 GB each,
+# and run POST_JOBS at a time. The own checks run beside the sign-off command, POST_JOBS at a time, with
+# their output in a log that is printed after the command's. Every check runs even after one has failed, and
+# the target fails if any did. SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
+POST_JOBS = 4
 SIGNOFF_CHECKS = scan-check scan-check-fault reset-check reset-check-fault clock-report test-clock-report \
   hold-buffer-share test-hold-buffer-share slvt-share test-slvt-share check-floorplan test-check-floorplan \
   check-views test-check-views
-.PHONY: signoff
-signoff: gds views final-reports
+OWN_CHECKS_LOG = $(BUILD_DIR)/logs/own_checks.log
+.PHONY: signoff own-checks
+signoff:
+	$(MAKE) $(ROUTED)
+	$(MAKE) -j $(POST_JOBS) gds views final-reports
 	status=0; \
+	$(MAKE) own-checks > $(OWN_CHECKS_LOG) 2>&1 & checks=$$!; \
 	$(RUN) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) $$check SCAN_DB=$(ROUTED) CHECKED=$(ROUTED) || { echo "FAILED $$check"; status=1; }; \
-	done; \
+	wait $$checks || status=1; \
+	cat $(OWN_CHECKS_LOG); \
 	exit $$status
+
+# Each check is a target of its own, so that one that fails is named and the others still run.
+own-checks:
+	$(MAKE) -k -j $(POST_JOBS) --output-sync=target $(SIGNOFF_CHECKS) SCAN_DB=$(ROUTED) CHECKED=$(ROUTED)
 
 clean:
 	rm -rf $(BUILD_DIR)
