@@ -170,6 +170,16 @@ test-check-views: $(VIEWS_LAYOUT) $(VIEWS_MODELS) $(VIEWS_CONSTRAINTS)
 # Each takes the filled layout unless ROUTED names another database, such as the one after the tree.
 ROUTED ?= $(BUILD_DIR)/18_eco.odb
 
+# PLACEMENT PICTURE
+# Cells by unit, the macros and the core_clk tree of the routed database. HIGHLIGHT can name a file of
+# instance names, one a line, whose cells are marked, such as the cells that an ECO added.
+PICTURE ?= $(BUILD_DIR)/reports/placement.png
+HIGHLIGHT ?=
+.PHONY: placement-picture
+placement-picture: $(ROUTED)
+	mkdir -p $(dir $(PICTURE))
+	$(OPENROAD_PYTHON) scripts/placement_picture.py $< $(PICTURE) $(if $(HIGHLIGHT),--highlight $(HIGHLIGHT))
+
 clock-report: $(ROUTED)
 	$(RUN) python3 scripts/clock_report.py $< $(BUILD_DIR)/clock_report.rst
 
