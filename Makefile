@@ -82,7 +82,7 @@ $(BUILD_DIR)/reports/12_clock_slew.txt: $(BUILD_DIR)/12_clock_tree.odb $(FLOW_DI
 # a message when they are not met after ECO_ROUNDS.
 ECO_ROUNDS = 3
 ECO_ROUTE_ATTEMPTS = 4
-# Sign-off's limit of clock pin slew at TT. A round after the first runs for a clock pin only above it.
+# Sign-off's limit of clock pin slew at TT. The stage counts the clock pins above it in its last message.
 ECO_CLOCK_SLEW_LIMIT_PS = 60
 export ECO_ROUNDS ECO_ROUTE_ATTEMPTS ECO_CLOCK_SLEW_LIMIT_PS
 

@@ -33,11 +33,10 @@ while :; do
   slow_pins=$(cat $build/reports/${base}_timing_*.txt | awk '$1 == "slew"' | wc -l)
   failing_pins=$(cat $build/reports/${base}_timing_*.txt | awk -v limit=$ECO_CLOCK_SLEW_LIMIT_PS '$1 == "slew" && $3 > limit' | wc -l)
 
-  # The first round always runs, for the slew target and the hold margin. Later ones run while something
-  # misses, or while a clock pin is over sign-off's limit itself: a round takes about an hour, which a pin
-  # between the target and the limit does not repay. Clock pins still over the target after the last round
-  # are left to sign-off, but a setup or hold miss stops the flow.
-  if [ $round -gt 1 ] && [ $misses -eq 0 ] && { [ $failing_pins -eq 0 ] || [ $round -gt $ECO_ROUNDS ]; }; then
+  # The first round always runs, for the hold margin. Later ones run only while setup or hold misses. Clock
+  # pins over the slew target are listed and left to sign-off: routing a slow leaf again from its guides made
+  # it longer in every round (run P14).
+  if [ $round -gt 1 ] && [ $misses -eq 0 ]; then
     echo "routed ECO: setup and hold met on $base after $((round - 1)) rounds, $slow_pins clock pins over the slew target, $failing_pins over the limit"
     cp $build/$base.odb $build/18_eco.odb
     exit 0

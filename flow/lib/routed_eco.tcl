@@ -152,21 +152,6 @@ foreach inst $changed_cells {
   set reroute [dict merge $reroute [neighbour_nets $inst $margin]]
 }
 
-# A clock leaf whose registers saw more than the slew target at TT is routed again from a new guide.
-set slow_leaves 0
-foreach report [glob $build_dir/reports/${base}_timing_*.txt] {
-  set handle [open $report r]
-  foreach line [split [read $handle] \n] {
-    if {[lindex $line 0] ne "slew"} continue
-    set net [[sta::sta_to_db_pin [get_pins [lindex $line 1]]] getNet]
-    if {![dict exists $reroute [$net getName]]} {
-      dict set reroute [$net getName] $net
-      incr slow_leaves
-    }
-  }
-  close $handle
-}
-puts "routed ECO: $slow_leaves clock leaf nets over $eco_clock_slew_ps ps at TT to route again"
 destroy_wires $reroute
 puts "routed ECO: [llength $changed_cells] cells changed, [dict size $reroute] nets to route again"
 global_route -end_incremental -congestion_report_file $build_dir/reports/18_congestion_$round.rpt
