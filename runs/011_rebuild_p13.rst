@@ -163,5 +163,12 @@ P13 was built before the routed ECO learnt to route slow leaf nets again, so its
 Not finished
 ------------
 
-At the time of this record P13 had gone on to the GDS, the views and the sign-off run, whose verdict, and
-the project's own checks, are not in this record.
+P13 went on to the GDS, the views and the sign-off run. The run had passed size, structure, design, bench,
+coverage, placement, equiv and crossings when it ended with the build session, 6 minutes in, so P13 has no
+verdict and its own checks did not run. Its lock check was N/A, because the clone had no locked limits
+beside it.
+
+The next rebuild, run P14 at commit f581a26 on cores 0 to 11, repeated P13 exactly up to global routing:
+cells, nets, the guides' digest and the DEF digest of every stage from ``2_floorplan`` to
+``15_global_route`` are equal (``make digests``). With no mirroring after the tree, the placement stages
+now repeat between builds and CPU sets at 12 threads.
