@@ -143,6 +143,35 @@ excluded.
      - 0
      - 0 router violations
      - 12,231.3 filled, before the ECO
+   * - P14
+     - f581a26 (slow clock leaves routed again in the routed ECO), from an empty checkout, make with no
+       arguments
+     - identical to P13 through the filled layout; routed ECO met setup and hold in round 1, but clock pin
+       slew at TT rose to 60.7 and 63.4 ps over two rounds; stopped in round 3, no sign-off run
+     - +11.6 (routed ECO's timing, read-back SPEF, SS)
+     - 0.0
+     - +3.9 ps at FF, +9.3 at TT, +11.9 at SS
+     - 0
+     - 0 router violations
+     - 12,231.3 filled, before the ECO
+   * - P15
+     - f581a26, second empty checkout, cores 12 to 14
+     - global route, stopped by plan; identical to P14 by digest apart from one mirrored cell in ``11_eco``
+     - +0.3 (global route)
+     - 0.0
+     - not routed
+     - not routed
+     - not routed
+     - as P14
+   * - P16
+     - 8fe872e (no second route of slow leaves), from an empty checkout, make with no arguments
+     - ended with its machine during placement; no result, build folder lost
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
 
 The RTL is frozen as of commit 9f5ee0f. Runs from P7 on use that RTL, and a later RTL change needs a
 reason from a report, a review finding or a failing test.
@@ -169,3 +198,5 @@ Records:
   mirroring pass after the tree), the hold change over routing, and the transmit leaf's slew.
 - ``011_rebuild_p13.rst``: the first rebuild of the release 1.2 flow, with the new tree's insertion, hold
   buffers and clock pin slew against P11's, up to the routed ECO's first round.
+- ``012_rebuild_p14.rst``: two builds of one commit that repeat through the filled layout, the repeated
+  DRT-1231, and slow clock leaves that a second route made slower.
