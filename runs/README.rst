@@ -172,6 +172,26 @@ excluded.
      - none
      - none
      - none
+   * - P17
+     - 368ff6b (release 1.2, flow of 8fe872e), from an empty checkout, ``make signoff`` with no layout
+       arguments
+     - sign-off: **SIGNOFF PASS**, every own check passed; identical to P13 and P14 through the filled
+       layout; routed ECO met setup and hold after one round
+     - +11.6 (sign-off, SS)
+     - 0.0
+     - +4.3 ps at FF, +9.3 at TT, +11.9 at SS; 1,158 hold buffers (0.96%)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 12,241.6
+   * - P18
+     - 368ff6b, second empty checkout, same command
+     - running at this landing
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
 
 The RTL is frozen as of commit 9f5ee0f. Runs from P7 on use that RTL, and a later RTL change needs a
 reason from a report, a review finding or a failing test.
@@ -200,3 +220,5 @@ Records:
   buffers and clock pin slew against P11's, up to the routed ECO's first round.
 - ``012_rebuild_p14.rst``: two builds of one commit that repeat through the filled layout, the repeated
   DRT-1231, and slow clock leaves that a second route made slower.
+- ``013_release_p17.rst``: the release 1.2 run from an empty checkout, its repeat of P13 and P14, the routed
+  ECO's round and the sign-off figures against P11's.
