@@ -332,6 +332,21 @@ eco-check: eco-sources
 	  --out $(CURDIR)/build/eco/signoff
 	$(MAKE) -C $(ECO_SOURCES) model-test reset-check reset-check-fault CPUS=$(CPUS) THREADS=$(THREADS)
 
+# RELEASE BASE
+# The ECO edits only a base that signed off with the recorded figures of its release.
+RELEASE_BASE = 1.2
+SIGNOFF_REPORT = build/signoff/$(DESIGN)/report.json
+.PHONY: release-base-check test-release-base-check
+release-base-check:
+	python3 scripts/release_figures.py check $(SIGNOFF_REPORT) releases/$(RELEASE_BASE)/figures.csv
+
+test-release-base-check:
+	mkdir -p build/eco
+	python3 tests/cases/spoiled_report.py $(SIGNOFF_REPORT) build/eco/spoiled_report.json
+	python3 scripts/release_figures.py check build/eco/spoiled_report.json releases/$(RELEASE_BASE)/figures.csv \
+	  > build/eco/spoiled_report.txt; test $$? -eq 1
+	grep "FAIL hold_slack_ns" build/eco/spoiled_report.txt
+
 # CONTINUOUS INTEGRATION
 # CI places the tile, stitches the chains and legalizes, then holds that database to the constraints and the
 # floorplan. Global placement alone leaves cells in the macro keep-outs, which the floorplan check refuses.

@@ -103,3 +103,21 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after floorplan, so the chains exist only in the layout"
+
+# RELEASED VIEWS
+# The hand-off views of release 1.2, as committed, against the ones that this build wrote.
+[[rebuilt]]
+committed = "releases/1.2/views/karakul_fec.lef"
+built = "build/karakul_fec/views/karakul_fec.lef"
+
+[[rebuilt]]
+committed = "releases/1.2/views/karakul_fec_*.lib"
+built = "build/karakul_fec/views/karakul_fec_*.lib"
+
+[[rebuilt]]
+committed = "releases/1.2/views/*.sdc"
+built = "build/karakul_fec/views/*.sdc"
+
+[[rebuilt]]
+committed = "releases/1.2/views/karakul_fec_offsets.rst"
+built = "build/karakul_fec/views/karakul_fec_offsets.rst"
