@@ -1,5 +1,5 @@
-Release run P17
-===============
+Release runs P17 and P18
+========================
 
 Run P17 is a fresh clone of commit 368ff6b (the flow of 8fe872e, later commits change only documents)
 with the lock beside it and an empty ``HOME``, built by one call of ``make signoff SIGNOFF_ARGS=--record``
@@ -94,9 +94,21 @@ leaf that feeds ``injector.stage_data`` keeps the 1.2 ps of margin to the 60 ps 
 the layout is the same. The clock report (``clock_report_p17.rst``) and the offset table
 (``offsets_p17.rst``) are copies of the run's own.
 
+Second build, run P18
+---------------------
+
+Run P18 is a second fresh clone of 368ff6b with an empty ``HOME``, built after P17 by the same command on
+the same cores (14:13 to 16:07, 1 h 54 min)::
+
+   SIGNOFF PASS karakul_fec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every own check passed. Its stage digests equal P17's at every database from ``2_floorplan`` to
+``18_eco`` (``18_eco`` DEF ``5ba26493eccb``), its ``runs/signoff.csv`` equals P17's, and of the 119
+figures in the two sign-off reports only the RTL simulation's run time differs (2.95 s and 2.75 s). The
+routed ECO stopped on DRT-1231 at the same pin and routed clean on its second attempt, as in P17.
+
 What was not run
 ----------------
 
-- ``signoff run --release`` was not run on P17's database, because the repeat build, run P18, was still
-  running at this landing.
+- ``signoff run --release`` was not run on P17's or P18's database.
 - The long route of the injector leaf is not traced to its cause in the global router's guides.

@@ -185,13 +185,14 @@ excluded.
      - 12,241.6
    * - P18
      - 368ff6b, second empty checkout, same command
-     - running at this landing
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
+     - sign-off: **SIGNOFF PASS**, every own check passed; identical to P17 by digest at every stage and in
+       every sign-off figure
+     - +11.6 (sign-off, SS)
+     - 0.0
+     - +4.3 ps at FF, +9.3 at TT, +11.9 at SS; 1,158 hold buffers (0.96%)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 12,241.6
 
 The RTL is frozen as of commit 9f5ee0f. Runs from P7 on use that RTL, and a later RTL change needs a
 reason from a report, a review finding or a failing test.
@@ -220,5 +221,5 @@ Records:
   buffers and clock pin slew against P11's, up to the routed ECO's first round.
 - ``012_rebuild_p14.rst``: two builds of one commit that repeat through the filled layout, the repeated
   DRT-1231, and slow clock leaves that a second route made slower.
-- ``013_release_p17.rst``: the release 1.2 run from an empty checkout, its repeat of P13 and P14, the routed
+- ``013_release_p17.rst``: the release 1.2 runs P17 and P18 from empty checkouts, its repeat of P13 and P14, the routed
   ECO's round and the sign-off figures against P11's.
