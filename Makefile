@@ -269,7 +269,7 @@ reset-check-fault: tb/models/fakeregfile_128x64.v $(KIT_MODELS) $(RESET_CHECK_TB
 # SCAN SHIFT CHECK
 # Every chain of the database is shifted in Icarus through the kit's cell models, copied at run time under
 # the flavors that the netlist uses. The lengths are taken from the stitch report.
-SCAN_CHECK_DIR = build/scan_check
+SCAN_CHECK_DIR ?= build/scan_check
 SCAN_DB ?= $(BUILD_DIR)/11_eco.odb
 SCAN_CHAINS = $(BUILD_DIR)/reports/scan_chains.txt
 SCAN_CELLS = $(foreach flavor,R L SL,$(SCAN_CHECK_DIR)/cells/$(flavor).v)
@@ -324,13 +324,75 @@ ECO_SOURCES = build/eco/sources
 eco-sources:
 	rm -rf $(ECO_SOURCES)
 	mkdir -p $(ECO_SOURCES)
-	cp -r Makefile design.json rtl tb model tests signoff flow scripts doc $(ECO_SOURCES)
+	cp -r Makefile design.json rtl tb model tests signoff flow scripts doc eco releases runs $(ECO_SOURCES)
 	patch -p1 -s -d $(ECO_SOURCES) < eco/counter_interval.patch
 
 eco-check: eco-sources
 	cd $(ECO_SOURCES) && $(RUN) signoff run signoff/$(DESIGN).toml -j $(THREADS) --only bench,coverage,mutants \
 	  --out $(CURDIR)/build/eco/signoff
 	$(MAKE) -C $(ECO_SOURCES) model-test reset-check reset-check-fault CPUS=$(CPUS) THREADS=$(THREADS)
+
+# The ECO stage edits the base's routed database. Its netlist and the synthesized patched RTL give the edit,
+# which is written as a Tcl script of added, reconnected and removed cells (scripts/counter_eco_edit.py). The
+# stage places the new cells in free sites, hangs the new flops on the tree and the chains, and the rounds of
+# eco/counter_eco.sh route, time and repair until setup and hold are met. The ECO's database takes the name
+# of the routed database in a build folder of its own, so that the GDS, views and checks read it unchanged.
+ECO_SYNTH_DIR = build/eco/synth
+ECO_BUILD = build/eco/$(DESIGN)
+ECO_SCRIPTS = eco
+ECO_BASE_CHECK ?= release-base-check
+export ECO_SCRIPTS
+
+$(ECO_SYNTH_DIR)/1_synth.v: eco/counter_interval.patch $(RTL_FILES) $(FLOW_DIR)/lib/synth.tcl $(BLOCK_FILES)
+	$(MAKE) eco-sources
+	$(MAKE) -C $(ECO_SOURCES) synth BUILD_DIR=$(CURDIR)/$(ECO_SYNTH_DIR) CPUS=$(CPUS) THREADS=$(THREADS)
+
+$(ECO_BUILD)/19_counter_base.odb: $(BUILD_DIR)/18_eco.odb
+	$(if $(ECO_BASE_CHECK),$(MAKE) $(ECO_BASE_CHECK))
+	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	cp $(BUILD_DIR)/reports/scan_chains.txt $(ECO_BUILD)/reports/19_counter_base_chains.txt
+	cp $< $@
+
+$(ECO_BUILD)/19_counter_base.v: $(ECO_BUILD)/19_counter_base.odb eco/base_netlist.tcl
+	ECO_BASE_DB=$< ECO_BASE_NETLIST=$@ $(OPENROAD) -log $(ECO_BUILD)/logs/19_counter_base_netlist.log \
+	  eco/base_netlist.tcl
+
+$(ECO_BUILD)/counter_edit.tcl: $(ECO_BUILD)/19_counter_base.v $(ECO_SYNTH_DIR)/1_synth.v scripts/counter_eco_edit.py
+	$(RUN) python3 scripts/counter_eco_edit.py $(ECO_BUILD)/19_counter_base.v $(ECO_SYNTH_DIR)/1_synth.v $@ \
+	  $(ECO_BUILD)/reports/counter_edit.txt
+
+$(ECO_BUILD)/20_counter_edit.odb: $(ECO_BUILD)/counter_edit.tcl eco/counter_edit.tcl eco/counter_common.tcl
+	BUILD_DIR=$(ECO_BUILD) ECO_EDIT=$< ECO_BASE_CHAINS=$(ECO_BUILD)/reports/19_counter_base_chains.txt \
+	  $(OPENROAD) -log $(ECO_BUILD)/logs/20_counter_edit.log eco/counter_edit.tcl
+
+$(ECO_BUILD)/18_eco.odb: $(ECO_BUILD)/20_counter_edit.odb eco/counter_eco.sh eco/counter_route.tcl eco/counter_fix.tcl
+	rm -f $(ECO_BUILD)/21_counter_fix_*.odb
+	BUILD_DIR=$(ECO_BUILD) OPENROAD="$(OPENROAD)" sh eco/counter_eco.sh
+
+.PHONY: counter-eco eco-signoff eco-own-checks
+counter-eco: $(ECO_BUILD)/18_eco.odb
+
+# The ECO's sign-off runs from the patched copy, and the project's own checks read the ECO's build folder,
+# apart from the reset check, which reads the patched RTL. With --record the copy's figures come back.
+ECO_CHECKS = $(filter-out reset-check reset-check-fault,$(SIGNOFF_CHECKS))
+ECO_SIGNOFF_OUT = build/signoff/$(DESIGN)_eco
+eco-signoff:
+	$(MAKE) $(ECO_BUILD)/18_eco.odb
+	$(MAKE) -j $(POST_JOBS) gds views final-reports BUILD_DIR=$(ECO_BUILD)
+	$(MAKE) eco-sources
+	status=0; \
+	$(MAKE) eco-own-checks > $(ECO_BUILD)/logs/own_checks.log 2>&1 & checks=$$!; \
+	(cd $(ECO_SOURCES) && $(RUN) signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) \
+	  --out $(CURDIR)/$(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS)) || status=1; \
+	wait $$checks || status=1; \
+	cat $(ECO_BUILD)/logs/own_checks.log; \
+	$(if $(findstring --record,$(SIGNOFF_ARGS)),cp $(ECO_SOURCES)/runs/signoff.csv runs/signoff.csv;) \
+	exit $$status
+
+eco-own-checks:
+	$(MAKE) -k -j $(POST_JOBS) --output-sync=target $(ECO_CHECKS) BUILD_DIR=$(ECO_BUILD) SCAN_CHECK_DIR=build/eco/scan_check \
+	  SCAN_DB=$(ECO_BUILD)/18_eco.odb CHECKED=$(ECO_BUILD)/18_eco.odb ROUTED=$(ECO_BUILD)/18_eco.odb
+	$(MAKE) -C $(ECO_SOURCES) reset-check reset-check-fault CPUS=$(CPUS) THREADS=$(THREADS)
 
 # RELEASE BASE
 # The ECO edits only a base that signed off with the recorded figures of its release.
