@@ -56,3 +56,18 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
 }
 
 write_sdc -no_timestamp $views_dir/$mode.sdc
+
+# write_sdc gives the macros' derates in an order that changed between two builds of one database, so they
+# are sorted to keep the view equal from build to build.
+set handle [open $views_dir/$mode.sdc r]
+set lines [split [read $handle] \n]
+close $handle
+set derates [lsearch -all -inline -regexp $lines {^set_timing_derate -cell_delay .*get_lib_cells}]
+set first [lsearch -regexp $lines {^set_timing_derate -cell_delay .*get_lib_cells}]
+if {$first >= 0} {
+  set kept [lsearch -all -inline -not -regexp $lines {^set_timing_derate -cell_delay .*get_lib_cells}]
+  set lines [linsert $kept $first {*}[lsort $derates]]
+}
+set handle [open $views_dir/$mode.sdc w]
+puts -nonewline $handle [join $lines \n]
+close $handle
