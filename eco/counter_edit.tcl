@@ -83,11 +83,12 @@ proc ungated_core_leaf {net} {
   return 0
 }
 
-proc connected_centre {inst} {
+proc connected_centre {inst {outputs_only 0}} {
   set x 0
   set y 0
   set count 0
   foreach iterm [$inst getITerms] {
+    if {$outputs_only && ![$iterm isOutputSignal]} continue
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     foreach other [$net getITerms] {
@@ -112,10 +113,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# First places come from the connected cells, twice, so that a gate between two new ones lands between them.
-foreach pass {1 2} {
+# First places come from the connected cells, in three passes, so that a cell between new ones lands among them.
+# A new flop goes where its loads are, since its paths into the counters are the long ones.
+foreach pass {1 2 3} {
   foreach inst $new_cells {
-    set centre [connected_centre $inst]
+    set centre [connected_centre $inst [string match SDFH* [[$inst getMaster] getName]]]
     if {$centre ne ""} {
       $inst setLocation {*}$centre
       $inst setPlacementStatus PLACED
@@ -261,8 +263,9 @@ puts [exec cat $build_dir/reports/scan_chains.txt]
 legalize_new $start_cells
 
 # REPAIR OF THE NEW NETS
-# Start cells keep their size and the nets between start cells keep their wires. The new gates are sized and
-# buffered for slew, capacitance and setup on wires estimated from placement.
+# Start cells keep their size and the nets between start cells keep their wires. The new nets are buffered
+# for slew and capacitance on wires estimated from placement. Setup is left to the SLVT swaps of the first
+# routed round, because repair_timing here strung 40 buffers on the HOLD flop's own feedback path.
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]]} {
     $inst setDoNotTouch 1
@@ -287,7 +290,6 @@ foreach net [$block getNets] {
 puts "counter ECO: [llength $new_cells] new cells on $touched nets"
 estimate_parasitics -placement
 repair_design -max_utilization $max_repair_utilization -slew_margin $repair_slew_margin
-repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $max_repair_utilization
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }

@@ -15,7 +15,9 @@ import re
 import sys
 from collections import defaultdict
 
-PATTERNS = 8192
+PATTERNS = 16384
+# Sparse blocks matter most, since the request engine's states are one-hot and most registers rest at zero.
+DENSITIES = (0.5, 0.5, 0.5, 0.25, 0.75, 0.1, 0.9, 0.03, 0.97, 0.01, 0.01, 0.003, 0.003, 0.001, 0.001, 0.0003)
 MASK = (1 << PATTERNS) - 1
 LIBERTY_GROUPS = ("SEQ", "SIMPLE", "AO", "OA", "INVBUF")
 MACROS = ("fakeregfile_128x64", "fakeram_256x64", "fakeram_256x128")
@@ -202,8 +204,8 @@ class Simulator:
             generator = random.Random(f"{self.seed}:{key}")
             value = 0
             # Blocks of patterns with different densities of ones reach wide compares and decodes.
-            block = PATTERNS // 8
-            for number, density in enumerate((0.5, 0.5, 0.5, 0.1, 0.9, 0.03, 0.97, 0.25)):
+            block = PATTERNS // len(DENSITIES)
+            for number, density in enumerate(DENSITIES):
                 bits = 0
                 for bit in range(block):
                     if generator.random() < density:
@@ -454,22 +456,36 @@ def main():
     # HOLD
     # Each increment register's output is seen by its counter through an OR with HOLD, since the flop gives
     # the inverted increment. Scan inputs keep the flop's own output.
+    # HOLD and CLEAR reach every counter, so each flop drives a trunk buffer, and each counter has drivers of its
+    # own, which the stage places beside the counter's gates.
     edit.comment("HOLD blocks every increment")
-    hold = edit.cell(f"INVx2_ASAP7_75t_{FLAVOR}", {"A": hold_n}, "Y")
+    hold_trunk = edit.cell(f"BUFx12f_ASAP7_75t_{FLAVOR}", {"A": hold_n}, "Y")
+    clear_trunk = edit.cell(f"BUFx12f_ASAP7_75t_{FLAVOR}", {"A": clear_n}, "Y")
+    local = {}
+
+    def driver(kind, counter):
+        if (kind, counter) not in local:
+            if kind == "hold":
+                local[kind, counter] = edit.cell(f"INVx2_ASAP7_75t_{FLAVOR}", {"A": hold_trunk}, "Y")
+            elif kind == "clear":
+                local[kind, counter] = edit.cell(f"INVx2_ASAP7_75t_{FLAVOR}", {"A": clear_trunk}, "Y")
+            else:
+                local[kind, counter] = edit.cell(f"BUFx4_ASAP7_75t_{FLAVOR}", {"A": clear_trunk}, "Y")
+        return local[kind, counter]
+
     increments = sorted((name for name in base.instances if INCREMENT.match(name)),
                         key=lambda name: int(INCREMENT.match(name).group(1)))
     for name in increments:
         output = base.instances[name][1]["QN"]
         loads = functional_loads(base, output)
+        hold = driver("hold", int(INCREMENT.match(name).group(1)) // 4)
         gated = edit.cell(f"OR2x2_ASAP7_75t_{FLAVOR}", {"A": output, "B": hold}, "Y")
         edit.move(loads, gated)
     base_values = simulate(base, simulator)
 
     # CLEAR
-    # In each counter the net that carries its read select, as synthesis kept it, takes CLEAR as well. The net
-    # is found by trying every net of the counter's cone that depends on the read address.
+    # In each counter the nets that carry its read select, as synthesis kept them, take CLEAR as well.
     read_sources = [READ_ENABLE] + [READ_ADDRESS.format(bit) for bit in range(6)]
-    read_keys = {simulator.source("register:" + name) for name in read_sources}
     counter_points = defaultdict(list)
     for point, net in endpoints(base).items():
         name = point.split(" ", 1)[1]
@@ -480,22 +496,41 @@ def main():
         match = COUNTER_GATE.match(name)
         if match:
             counter_points[int(match.group(1))].append(point)
-    clear = edit.cell(f"INVx2_ASAP7_75t_{FLAVOR}", {"A": clear_n}, "Y")
     base_values = simulate(base, simulator)
     for counter in sorted(counter_points):
         points = counter_points[counter]
         fixed = find_select(base, base_values, patched_points, patched_values, points, read_sources, simulator,
-                            edit, counter, clear, clear_n)
+                            edit, counter, lambda: driver("clear", counter), lambda: driver("clear_n", counter))
         report.append(f"counter {counter}: {fixed}")
         base_values = simulate(base, simulator)
 
     # REMAINING CONES
-    # Every point that still differs takes the cone of the patched netlist, down to the first net whose function
-    # the base already has.
+    # Every point that still differs on the patterns of any seed takes the whole cone of the patched
+    # netlist, down to registers, ports and macros.
     remaining = compare(base, base_values, patched_points, patched_values)
     new_points = {f"next {name}": patched_points[f"next {name}"] for name in new_registers}
     report.append(f"after HOLD and CLEAR: {len(remaining)} points differ, and {len(new_points)} new registers")
-    copier = ConeCopy(base, base_values, patched, patched_values, edit)
+    # A function that the change alters only in rare states, such as the replay beat count behind the write
+    # decode, can look equal on one seed's patterns, so five more seeds are tried.
+    for seed in range(2, 7):
+        other = Simulator(f"karakul counter interval, seed {seed}")
+        other.aliases = dict(simulator.aliases)
+        other_base = simulate(base, other)
+        other_patched = simulate(patched, other)
+        remaining = sorted(set(remaining) | set(compare(base, other_base, patched_points, other_patched)))
+        if seed == 2:
+            base_second, patched_second = other_base, other_patched
+    # The bits of a register share its update condition, so a register with one differing bit is copied whole.
+    def register_of(point):
+        return re.sub(r"\[\d+\]_reg$", "_reg", point)
+    differing = {register_of(point) for point in remaining}
+    remaining = sorted(set(remaining) | {point for point in patched_points if register_of(point) in differing
+                                         and point != register_of(point) and counterpart(point, patched_points)
+                                         and point in endpoints(base)})
+    report.append(f"on six seeds, with whole registers: {len(remaining)} points differ")
+    copier = ConeCopy(base, {net: (value, base_second.get(net, 0)) for net, value in base_values.items()},
+                      patched, {net: (value, patched_second.get(net, 0)) for net, value in patched_values.items()},
+                      edit)
     for point in remaining + sorted(new_points):
         target = counterpart(point, patched_points)
         name = point.split(" ", 1)[1]
@@ -525,9 +560,16 @@ def main():
         for name in sorted(dead):
             edit.remove(name)
 
+    # The points to copy were chosen on these patterns, so the result is checked again on two seeds more.
     base_values = simulate(base, simulator)
     last = compare(base, base_values, patched_points, patched_values)
     report.append(f"edited base against patched RTL: {len(last)} compared points differ")
+    for seed in (7, 8):
+        other = Simulator(f"karakul counter interval, seed {seed}")
+        other.aliases = dict(simulator.aliases)
+        other_last = compare(base, simulate(base, other), patched_points, simulate(patched, other))
+        report.append(f"on patterns of seed {seed}: {len(other_last)} compared points differ")
+        last = sorted(set(last) | set(other_last))
 
     # The shift path must not pass through any edited gate.
     shifted = [f"{name}/SI" for (name, pin), net in shift_inputs.items()
@@ -575,65 +617,169 @@ def match_unnamed(base, patched, simulator, report):
 
 def find_select(base, values, patched_points, patched_values, points, read_sources, simulator, edit, counter,
                 clear, clear_n):
-    read_nets = {base.instances[name][1]["QN"] for name in read_sources}
-    gates = cone(base, [base.instances[point.split(" ", 1)[1]][1]["D" if point.startswith("next") else "ENA"]
-                        for point in points])
-    order = topological(base, sorted(gates), {net for net in values if base.driver.get(net, ("x",))[0] not in gates})
-    depends = set(read_nets)
-    for name in order:
-        pins = base.instances[name][1]
-        outputs = base.output_pins(name)
-        if any(net in depends for pin, net in pins.items() if pin not in outputs):
-            depends.update(pins[pin] for pin in outputs if pin in pins)
-    candidates = sorted(net for net in depends if net not in read_nets)
-    target = {point: patched_values[counterpart(point, patched_points)] for point in points}
-    nets = {point: base.instances[point.split(" ", 1)[1]][1]["D" if point.startswith("next") else "ENA"]
-            for point in points}
+    """Finds the nets that carry this counter's read select, proves their function and adds CLEAR to them.
 
-    # Gates whose output also reaches a point outside this counter, such as the read data, keep their inputs.
-    own_nets = set(nets.values())
-    outside = set()
-    for name in reversed(order):
-        pins = base.instances[name][1]
-        for pin in base.output_pins(name):
-            for load, load_pin in base.loads.get(pins.get(pin), ()):
-                if load in outside or (load not in gates and pins.get(pin) not in own_nets):
-                    outside.add(name)
-    movable = {net: {(name, pin) for name, pin in base.loads[net] if name in gates and name not in outside}
-               for net in candidates}
+    A net qualifies when its support is the seven read registers and at most three other sources, and its
+    function, over every assignment of that support, is h(hit, others) with h(1, others) constant. Those nets
+    must cut every path from the read registers to the counter's points.
+    """
+    read_nets = [base.instances[name][1]["QN"] for name in read_sources]
+    point_nets = {point: base.instances[point.split(" ", 1)[1]][1]["D" if point.startswith("next") else "ENA"]
+                  for point in points}
+    address = COUNTER_ADDRESSES[counter]
+    support = {}
 
-    fixed_total = []
-    for attempt in range(6):
-        wrong = [point for point in points if values[nets[point]] != target[point]]
-        if not wrong:
-            break
-        best = None
-        for net in candidates:
-            if not movable[net]:
+    def support_of(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in support:
+                stack.pop()
                 continue
-            for operator, other in (("AND", clear_n), ("OR", clear)):
-                changed = values[net] & values[other] if operator == "AND" else values[net] | values[other]
-                trial = resimulate(base, order, values, movable[net], changed)
-                matched = sum(trial.get(nets[point], values[nets[point]]) == target[point] for point in points)
-                key = (matched, len(movable[net]))
-                if best is None or key > best[0]:
-                    best = (key, net, operator, other)
-        if best is None:
-            break
-        (matched, _), net, operator, other = best
-        if matched <= len(points) - len(wrong):
-            break
-        edit.comment(f"counter {counter}: its read select {net} also takes CLEAR")
-        cell = f"AND2x2_ASAP7_75t_{FLAVOR}" if operator == "AND" else f"OR2x2_ASAP7_75t_{FLAVOR}"
-        selected = edit.cell(cell, {"A": net, "B": other}, "Y")
-        edit.move(movable[net], selected)
-        for other_net in movable:
-            movable[other_net] = {(name, pin) for name, pin in base.loads[other_net]
-                                  if name in gates and name not in outside}
-        values = simulate_cone(base, order, values, gates, selected)
-        fixed_total.append(f"{operator} on {net}")
-    wrong = [point for point in points if values[nets[point]] != target[point]]
-    return ", ".join(fixed_total) + (f"; {len(wrong)} points still differ" if wrong else "; every point matches")
+            driver = base.driver.get(current)
+            if driver is None or driver[0] == "" or base.kind(driver[0]) != "logic":
+                support[current] = frozenset([current]) if not current.startswith("1'b") else frozenset()
+                stack.pop()
+                continue
+            outputs = base.output_pins(driver[0])
+            inputs = [other for pin, other in base.instances[driver[0]][1].items() if pin not in outputs]
+            waiting = [other for other in inputs if other not in support]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            merged = frozenset()
+            for other in inputs:
+                merged |= support[other]
+                if len(merged) > 16:
+                    break
+            support[current] = merged
+            stack.pop()
+        return support[net]
+
+    def truth_table(net, variables):
+        size = 1 << len(variables)
+        full = (1 << size) - 1
+        table = {}
+        for index, variable in enumerate(variables):
+            bits = 0
+            for row in range(size):
+                if row >> index & 1:
+                    bits |= 1 << row
+            table[variable] = bits
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in table:
+                stack.pop()
+                continue
+            if current.startswith("1'b"):
+                table[current] = full if current == "1'b1" else 0
+                stack.pop()
+                continue
+            name, output = base.driver[current]
+            cell_name, pins = base.instances[name]
+            cell = base.cells[base_cell(cell_name)]
+            waiting = [pins[pin] for pin in cell["inputs"] if pins.get(pin) not in table]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            inputs = {pin: table[pins[pin]] for pin in cell["inputs"]}
+            names, code = compile_function(cell["outputs"][output])
+            table[current] = eval(code, {"MASK": full}, inputs) & full
+            stack.pop()
+        return table, full
+
+    def qualifies(net):
+        variables = sorted(support_of(net))
+        if not set(read_nets) <= set(variables) or len(variables) > len(read_nets) + 3:
+            return None
+        table, full = truth_table(net, variables)
+        hit = full ^ table[read_nets[0]]
+        for bit in range(6):
+            value = full ^ table[read_nets[1 + bit]]
+            hit &= value if address >> bit & 1 else full ^ value
+        others = [variable for variable in variables if variable not in read_nets]
+        selected = None
+        depends = False
+        for assignment in range(1 << len(others)):
+            rows = full
+            for index, variable in enumerate(others):
+                rows &= table[variable] if assignment >> index & 1 else full ^ table[variable]
+            function = table[net] & rows
+            if function == hit & rows:
+                when_hit, depends = 1, True
+            elif function == (full ^ hit) & rows:
+                when_hit, depends = 0, True
+            elif function == 0:
+                when_hit = 0
+            elif function == rows:
+                when_hit = 1
+            else:
+                return None
+            if selected is None:
+                selected = when_hit
+            elif selected != when_hit:
+                return None
+        return selected if depends else None
+
+    # Nets that the read registers reach
+    reached = set(read_nets)
+    front = list(read_nets)
+    while front:
+        net = front.pop()
+        for name, pin in base.loads.get(net, ()):
+            if base.kind(name) != "logic":
+                continue
+            for output in base.output_pins(name):
+                other = base.instances[name][1].get(output)
+                if other is not None and other not in reached:
+                    reached.add(other)
+                    front.append(other)
+
+    # CUT
+    cut = {}
+    visited = set()
+    stack = list(point_nets.values())
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if net in read_nets:
+            return "the read registers reach the counter outside a proven select net; left to the cone copy"
+        driver = base.driver.get(net)
+        if driver is None or driver[0] == "" or base.kind(driver[0]) != "logic":
+            continue
+        if net not in reached:
+            continue
+        when_hit = qualifies(net)
+        if when_hit is not None:
+            cut[net] = when_hit
+            continue
+        visited.add(driver[0])
+        outputs = base.output_pins(driver[0])
+        stack.extend(other for pin, other in base.instances[driver[0]][1].items() if pin not in outputs)
+
+    # Gates between the cut and the points must feed nothing else, or the change would reach other points.
+    own_pins = {(point.split(" ", 1)[1], "D" if point.startswith("next") else "ENA") for point in points}
+    for name in visited:
+        for pin in base.output_pins(name):
+            for load in base.loads.get(base.instances[name][1].get(pin), ()):
+                if load[0] not in visited and load not in own_pins:
+                    return f"gate {name} also feeds {load[0]}; left to the cone copy"
+
+    edit.comment(f"counter {counter}: its read select also takes CLEAR")
+    notes = []
+    for net, when_hit in sorted(cut.items()):
+        loads = {(name, pin) for name, pin in base.loads[net] if name in visited or (name, pin) in own_pins}
+        if when_hit:
+            selected = edit.cell(f"OR2x2_ASAP7_75t_{FLAVOR}", {"A": net, "B": clear()}, "Y")
+        else:
+            selected = edit.cell(f"AND2x2_ASAP7_75t_{FLAVOR}", {"A": net, "B": clear_n()}, "Y")
+        edit.move(loads, selected)
+        notes.append(f"{'OR' if when_hit else 'AND'} on {net}")
+    return ", ".join(notes)
 
 
 def resimulate(base, order, values, loads, value):
@@ -683,8 +829,15 @@ class ConeCopy:
         self.known = {}
         self.gates = 0
         self.inverters = 0
+        # Only register outputs, ports and macro outputs are reused, so that every copied cone is the patched
+        # netlist's own logic and equal to it by construction. A net reused by its simulated function alone
+        # once differed from the patched one in states that no random pattern reached.
         for net, value in base_values.items():
-            if net.startswith("1'b") or net not in base.driver:
+            driver = base.driver.get(net)
+            if driver is None or (driver[0] and base.kind(driver[0]) == "logic"):
+                continue
+            # The test ports held low would stand in for any net that these patterns never set.
+            if net in HELD_LOW or any(part in (0, MASK) for part in value):
                 continue
             self.known.setdefault(value, net)
         self.mapped = {}
@@ -696,13 +849,14 @@ class ConeCopy:
             if current in self.mapped:
                 stack.pop()
                 continue
-            value = self.patched_values.get(current, 0)
+            value = self.patched_values.get(current, (0, 0))
             if value in self.known:
                 self.mapped[current] = self.known[value]
                 stack.pop()
                 continue
-            if MASK ^ value in self.known:
-                inverted = self.edit.cell(f"INVx1_ASAP7_75t_{FLAVOR}", {"A": self.known[MASK ^ value]}, "Y")
+            complement = tuple(MASK ^ part for part in value)
+            if complement in self.known:
+                inverted = self.edit.cell(f"INVx1_ASAP7_75t_{FLAVOR}", {"A": self.known[complement]}, "Y")
                 self.inverters += 1
                 self.known[value] = inverted
                 self.mapped[current] = inverted
@@ -725,7 +879,6 @@ class ConeCopy:
             copied = self.edit.cell(re.sub(r"_ASAP7_75t_[A-Z]+$", f"_ASAP7_75t_{FLAVOR}", cell_name),
                                     connections, output)
             self.gates += 1
-            self.known[value] = copied
             self.mapped[current] = copied
             stack.pop()
         return self.mapped[net]
