@@ -386,8 +386,28 @@ eco-signoff:
 	  --out $(CURDIR)/$(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS)) || status=1; \
 	wait $$checks || status=1; \
 	cat $(ECO_BUILD)/logs/own_checks.log; \
+	$(MAKE) eco-unchanged-cones test-eco-unchanged-cones || status=1; \
 	$(if $(findstring --record,$(SIGNOFF_ARGS)),cp $(ECO_SOURCES)/runs/signoff.csv runs/signoff.csv;) \
 	exit $$status
+
+# UNCHANGED CONES
+# Registers that equiv leaves undecided in the ECO are held to the base instead: their next-state cones in
+# the ECO's netlist must be the base's, gate for gate apart from threshold voltage, so that the base's own
+# proofs cover them. The list comes from the ECO's sign-off run, and a missing list fails.
+ECO_POINTS = $(ECO_SIGNOFF_OUT)/equiv/points.txt
+ECO_NETLIST = $(ECO_BUILD)/views/$(DESIGN).v
+.PHONY: eco-unchanged-cones test-eco-unchanged-cones
+eco-unchanged-cones: $(ECO_BUILD)/19_counter_base.v
+	test -f $(ECO_POINTS)
+	$(RUN) python3 scripts/unchanged_cones.py $< $(ECO_NETLIST) $$(sed -n 's/^undecided registers //p' $(ECO_POINTS))
+
+# The case swaps two inputs of a gate in one such cone, which the check must name.
+SPOILED_CONE = $(ECO_BUILD)/spoiled_cone
+test-eco-unchanged-cones: $(ECO_BUILD)/19_counter_base.v
+	$(RUN) python3 tests/cases/spoiled_cone.py $(ECO_NETLIST) 'analyzer.chien_unit.flags[12]_reg' $(SPOILED_CONE).v
+	$(RUN) python3 scripts/unchanged_cones.py $< $(SPOILED_CONE).v 'analyzer.chien_unit.flags[12]_reg' \
+	  > $(SPOILED_CONE).txt; test $$? -eq 1
+	grep "^FAIL analyzer.chien_unit.flags\[12\]_reg: 1 of" $(SPOILED_CONE).txt
 
 eco-own-checks:
 	$(MAKE) -k -j $(POST_JOBS) --output-sync=target $(ECO_CHECKS) BUILD_DIR=$(ECO_BUILD) SCAN_CHECK_DIR=build/eco/scan_check \

@@ -149,7 +149,8 @@ Counter interval ECO
 The counter interval of release 1.3 was reviewed in the same way, against the signed-off interface, RTL,
 ECO stage and sign-off configuration. The bench cases named below live in the ECO's patch
 (``eco/counter_interval.patch``) and run on the patched copy with ``make eco-check``. The flow runs named
-for E2 to E4 belong to the ECO stage, which is not built yet.
+for E2 to E4 belong to the ECO stage (``make counter-eco``, ``make eco-signoff``), whose routed database
+does not meet setup yet (runs P20 to P23).
 
 .. list-table::
    :header-rows: 1
@@ -168,8 +169,8 @@ for E2 to E4 belong to the ECO stage, which is not built yet.
      - The upper twelve address bits are checked ahead of the bank and the low four inside it, so every
        write select covers the whole word address.
      - ``test=protocol`` (six ``COUNTER_CONTROL`` values, every writable register read back unchanged),
-       the register check of every run (0x0008 to 0x0009 served); equiv and rtl on the ECO netlist
-       (not run yet)
+       the register check of every run (0x0008 to 0x0009 served); equiv on the edited database of
+       run P22 (no register differs, one Chien register undecided by the prover), rtl not run yet
    * - E2
      - Two new flops stitched into a core chain of 880 make the scan check fail, because its monitor takes
        each chain's length from the base's chain report, and a flop stitched into the nearest chain adds
@@ -177,7 +178,8 @@ for E2 to E4 belong to the ECO stage, which is not built yet.
      - serious
      - Each new flop joins the chain next to a flop on its own clock leaf, and the ECO stage writes the
        chain report again.
-     - ``make scan-check`` and its fault case on the ECO database, hold-buffer share (not run yet)
+     - ``make scan-check`` and its fault case on the ECO database, hold-buffer share (not run yet; the
+       stage writes the chain report with chains 9 and 11 one flop longer in run P23)
    * - E3
      - The routed repair of release 1.1 locks only cells whose master and place are unchanged, so a
        resized start cell can move, which [frozen] placement refuses. It also routes again every net
@@ -196,8 +198,9 @@ for E2 to E4 belong to the ECO stage, which is not built yet.
      - Release 1.2 pins the thread count and CPU set in the Makefile, and its routed ECO repeats until
        setup and hold are met. The ECO runs only on a base that signs off and matches release 1.2's
        recorded figures.
-     - two clean rebuilds of release 1.2, base sign-off and record check before the ECO stage (not run
-       yet)
+     - runs P17 and P18, two clean rebuilds of release 1.2 that signed off; run P19, a rebuild whose
+       sign-off failed only on the order of the SDC views' derates, which ``make release-base-check``
+       refused, and which the views script now fixes
    * - E5
      - With 15 corrected symbols in every codeword at line rate, ``CORRECTED_SYMBOLS`` saturates after
        about 14.7 s while ``TOTAL_CW`` counts on, so a long interval reads a low ratio with no flag.

@@ -113,16 +113,25 @@ foreach inst [$block getInsts] {
   }
 }
 
-# First places come from the connected cells, in three passes, so that a cell between new ones lands among them.
-# A new flop goes where its loads are, since its paths into the counters are the long ones.
-foreach pass {1 2 3} {
+# First places come from the connected cells that already have one, pass after pass until every new cell
+# has one, so that a cell between new ones lands among them. A new flop goes where its loads are, since its
+# paths into the counters are the long ones.
+for {set pass 1} {$pass <= 8} {incr pass} {
+  set unplaced 0
   foreach inst $new_cells {
+    if {[$inst getPlacementStatus] ne "NONE"} continue
     set centre [connected_centre $inst [string match SDFH* [[$inst getMaster] getName]]]
-    if {$centre ne ""} {
-      $inst setLocation {*}$centre
-      $inst setPlacementStatus PLACED
+    if {$centre eq ""} {
+      incr unplaced
+      continue
     }
+    $inst setLocation {*}$centre
+    $inst setPlacementStatus PLACED
   }
+  if {$unplaced == 0} break
+}
+if {$unplaced > 0} {
+  error "counter ECO: $unplaced new cells have no placed neighbour"
 }
 
 set chain_report [open $::env(ECO_BASE_CHAINS) r]

@@ -193,6 +193,42 @@ excluded.
      - 0
      - 0 router violations, DRC and LVS pass
      - 12,241.6
+   * - P19
+     - e4fd363, release 1.2's base rebuilt for the ECO
+     - sign-off: **SIGNOFF FAIL** on ``rebuilt`` alone (the SDC views' derate order); every own check passed
+     - +11.6 (sign-off, SS)
+     - 0.0
+     - +4.3 ps at FF, +9.3 at TT, +11.9 at SS
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 12,241.6
+   * - P20
+     - ECO trial on P19, first edit (213 cells added)
+     - ECO routed; equiv on the edited database: 101 registers differ
+     - -153.8 (flow, SS)
+     - not kept
+     - +0.5 ps at FF
+     - 0
+     - 0 router violations
+     - not kept
+   * - P21
+     - ECO trial on P19, proved selects and whole cones (552 cells added)
+     - ECO routed
+     - -343.6 (flow, SS)
+     - not kept
+     - +2.7 ps at FF
+     - 0
+     - 0 router violations
+     - not kept
+   * - P22
+     - ECO trial on P19, HOLD and CLEAR buffered per counter (633 cells added)
+     - ECO routed, first repair round stopped; equiv: 1 register undecided, none differ
+     - -222.4 (flow, SS), -73.9 after 1,080 SLVT swaps (resizer)
+     - not kept
+     - +1.5 ps at FF
+     - 0
+     - 0 router violations
+     - not kept
 
 The RTL is frozen as of commit 9f5ee0f. Runs from P7 on use that RTL, and a later RTL change needs a
 reason from a report, a review finding or a failing test.
@@ -223,3 +259,5 @@ Records:
   DRT-1231, and slow clock leaves that a second route made slower.
 - ``013_release_p17.rst``: the release 1.2 runs P17 and P18 from empty checkouts, its repeat of P13 and P14, the routed
   ECO's round and the sign-off figures against P11's.
+- ``014_counter_eco.rst``: the base rebuilt for the counter interval ECO (P19), the edit written from the
+  netlists, and the ECO trials P20 to P23 with their equivalence results and setup misses.

@@ -62,14 +62,14 @@ except = [
 reason = "the two COUNTER_CONTROL flops are new sinks of core_clk, and the listed gates left the netlist with the cones that the patched RTL changed"
 
 # ECO TARGETS
-# Set from the edit before the stage ran: 552 cells added and 239 removed by the edit script, with room for
+# Set from the edit before the stage ran: 633 cells added and 239 removed by the edit script, with room for
 # the buffers that slew repair puts on the new nets and the delay cells of hold repair. Resized cells are the
 # SLVT swaps of the same footprint on the counters' carry paths (341 in a trial of an earlier edit). The
 # rerouted nets count the neighbours within a micron of each new cell (3,102 in that trial for its edit and
 # 5,014 for its repair round).
 [[goal]]
 figure = "cells_added"
-max = 650
+max = 750
 
 [[goal]]
 figure = "cells_removed"
