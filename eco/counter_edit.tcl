@@ -272,9 +272,11 @@ puts [exec cat $build_dir/reports/scan_chains.txt]
 legalize_new $start_cells
 
 # REPAIR OF THE NEW NETS
-# Start cells keep their size and the nets between start cells keep their wires. The new nets are buffered
-# for slew and capacitance on wires estimated from placement. Setup is left to the SLVT swaps of the first
-# routed round, because repair_timing here strung 40 buffers on the HOLD flop's own feedback path.
+# Start cells keep their size and the nets between start cells keep their wires. The new nets span the
+# configuration unit, the injector and the tally, and the copied gates come with the drive strengths of
+# the patched synthesis, so the new nets are buffered to half the slew and capacitance limits and the new
+# gates sized up or swapped to SLVT for setup. Setup repair inserts no buffers here, because it strung 40
+# on the HOLD flop's own feedback path in run P20.
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]]} {
     $inst setDoNotTouch 1
@@ -298,7 +300,8 @@ foreach net [$block getNets] {
 }
 puts "counter ECO: [llength $new_cells] new cells on $touched nets"
 estimate_parasitics -placement
-repair_design -max_utilization $max_repair_utilization -slew_margin $repair_slew_margin
+repair_design -max_utilization $max_repair_utilization -slew_margin 50 -cap_margin 50
+repair_timing -setup -sequence "sizeup,vt_swap" -setup_margin $setup_margin_ps -max_utilization $max_repair_utilization
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }

@@ -1,10 +1,10 @@
-Counter interval ECO, runs P19 to P23
+Counter interval ECO, runs P19 to P24
 =====================================
 
 Release 1.3 adds ``COUNTER_CONTROL`` (HOLD and CLEAR of the 27 statistics counters) as a functional ECO on
 release 1.2's routed layout. These runs built the base again, wrote the edit from the netlists and routed
-it four times. All of them ran in one session on this machine, the base at the Makefile's 12 threads on
-cores 0 to 11, the ECO trials P20 and P21 at 3 threads on cores 12 to 14, P22 and P23 at 12 threads.
+it five times. All of them ran in one session on this machine, the base at the Makefile's 12 threads on
+cores 0 to 11, the ECO trials P20 and P21 at 3 threads on cores 12 to 14, P22 to P24 at 12 threads.
 
 Base, run P19
 -------------
@@ -92,13 +92,22 @@ Setup at SS, on read-back parasitics after the first route:
      - -222.4 ps at the same endpoint
      - the HOLD flop, placed before its trunk buffer had a place, hung on a leaf in the configuration unit
        and drove the trunk over a long wire (206 ps slew, 148 ps clock to output)
+   * - P23
+     - P22's edit, new cells placed once their neighbours have places
+     - -363.4 ps at ``injector.beat_count[7]_reg/D``, -352.8 ps at ``config_unit.in_settings_reg/D``
+     - the cones copied from the patched netlist keep its small gates, which now drive wires between the
+       configuration unit and the injector (a NOR2x1 into 20.5 fF, 252 ps slew, 164 ps); hold -4.9 ps at FF
+       at 6 endpoints
 
 In P20's first repair round, SLVT swaps of the same footprint on 341 cells took the worst setup from
 -153.8 ps to +0.2 ps in the resizer's own timing; that round was stopped with its edit, which was wrong.
 In P22's first repair round, SLVT swaps on 1,080 cells left -73.9 ps at 582 endpoints in the resizer's
 timing, with no cell left to swap on the worst paths, so the run was stopped before its second route. The
 stage script now places every new cell only once its neighbours have places, so that each new flop lands
-beside its trunk buffer, which takes about 90 ps off the HOLD paths. Run P23 routes that placement.
+beside its trunk buffer. In P23 the HOLD paths improved, but the copied configuration cones became the
+worst paths, since slew repair at the kit's limits left their small gates on long wires. For P24 the edit
+stage buffers the new nets to half the slew and capacitance limits and sizes up or swaps to SLVT only the
+new gates for setup, with no buffering in setup repair.
 
 Not run yet
 -----------
