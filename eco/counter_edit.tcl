@@ -277,17 +277,30 @@ legalize_new $start_cells
 # the patched synthesis, so the new nets are buffered to half the slew and capacitance limits and the new
 # gates sized up or swapped to SLVT for setup. Setup repair inserts no buffers here, because it strung 40
 # on the HOLD flop's own feedback path in run P20.
+# A start cell that a new net loads stays free, because buffering that net must reconnect its pin.
+set loads_new_net {}
 foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]]} {
+  if {[dict exists $start_cells [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      dict set loads_new_net [[$load getInst] getName] 1
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] && ![dict exists $loads_new_net [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
+# Only nets that a new cell drives are repaired. A start cell's net keeps its wires even where it gained a
+# new load, since buffering it would reconnect start cells.
 set touched 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} continue
   set new 0
   foreach iterm [$net getITerms] {
-    if {![dict exists $start_cells [[$iterm getInst] getName]]} {
+    if {[$iterm isOutputSignal] && ![dict exists $start_cells [[$iterm getInst] getName]]} {
       set new 1
       break
     }
@@ -298,15 +311,38 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
   }
 }
-puts "counter ECO: [llength $new_cells] new cells on $touched nets"
+puts "counter ECO: [llength $new_cells] new cells drive $touched nets"
 estimate_parasitics -placement
 repair_design -max_utilization $max_repair_utilization -slew_margin 50 -cap_margin 50
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 repair_timing -setup -sequence "sizeup,vt_swap" -setup_margin $setup_margin_ps -max_utilization $max_repair_utilization
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
 foreach net [$block getNets] {
   $net setDoNotTouch 0
+}
+
+# Every start cell must keep its footprint, so only a swap between threshold voltages may have happened.
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places_before $name]} continue
+  set before [lindex [dict get $places_before $name] 0]
+  set after [[$inst getMaster] getName]
+  if {[regsub {_ASAP7_75t_[A-Z]+$} $before {}] ne [regsub {_ASAP7_75t_[A-Z]+$} $after {}]} {
+    lappend resized "$name $before $after"
+  }
+}
+if {[llength $resized] > 0} {
+  error "counter ECO: repair changed the size of [llength $resized] start cells: [lindex $resized 0]"
 }
 
 legalize_new $start_cells

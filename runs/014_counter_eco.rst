@@ -107,7 +107,10 @@ stage script now places every new cell only once its neighbours have places, so 
 beside its trunk buffer. In P23 the HOLD paths improved, but the copied configuration cones became the
 worst paths, since slew repair at the kit's limits left their small gates on long wires. For P24 the edit
 stage buffers the new nets to half the slew and capacitance limits and sizes up or swaps to SLVT only the
-new gates for setup, with no buffering in setup repair.
+new gates for setup, with no buffering in setup repair. Buffering a new net must reconnect the start cells
+that it loads, so only those are left free for slew repair, and the stage stops if any start cell has
+changed its size. Its edit stage added 52 buffers and sized up 46 new gates, leaving -153.0 ps at SS on
+wires estimated from placement.
 
 Not run yet
 -----------
