@@ -443,7 +443,8 @@ ci:
 # the other. The GDS, views and final reports after them are independent timing sessions of 4 to 6 GB each,
 # and run POST_JOBS at a time. The own checks run beside the sign-off command, POST_JOBS at a time, with
 # their output in a log that is printed after the command's. Every check runs even after one has failed, and
-# the target fails if any did. SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+# the target fails if any did. SIGNOFF_ARGS=--record renews runs/signoff.csv from the run. The counter
+# interval ECO of release 1.3 then runs on that base, with its own sign-off and checks (eco-signoff).
 SIGNOFF_ARGS ?=
 POST_JOBS = 4
 SIGNOFF_CHECKS = scan-check scan-check-fault reset-check reset-check-fault clock-report test-clock-report \
@@ -459,6 +460,7 @@ signoff:
 	$(RUN) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	wait $$checks || status=1; \
 	cat $(OWN_CHECKS_LOG); \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # Each check is a target of its own, so that one that fails is named and the others still run.
