@@ -98,6 +98,11 @@ Setup at SS, on read-back parasitics after the first route:
      - the cones copied from the patched netlist keep its small gates, which now drive wires between the
        configuration unit and the injector (a NOR2x1 into 20.5 fF, 252 ps slew, 164 ps); hold -4.9 ps at FF
        at 6 endpoints
+   * - P24
+     - P22's edit, new nets buffered to half the limits, new gates sized up (52 buffers, 46 resized)
+     - -348.8 ps at ``config_unit.in_settings_reg/D``, 995 misses
+     - the copied range check strung out between the configuration unit's registers (19 gates, 13 to 22 fF
+       each); hold +3.1 ps at FF
 
 In P20's first repair round, SLVT swaps of the same footprint on 341 cells took the worst setup from
 -153.8 ps to +0.2 ps in the resizer's own timing; that round was stopped with its edit, which was wrong.
@@ -110,11 +115,21 @@ stage buffers the new nets to half the slew and capacitance limits and sizes up 
 new gates for setup, with no buffering in setup repair. Buffering a new net must reconnect the start cells
 that it loads, so only those are left free for slew repair, and the stage stops if any start cell has
 changed its size. Its edit stage added 52 buffers and sized up 46 new gates, leaving -153.0 ps at SS on
-wires estimated from placement.
+wires estimated from placement. Its first routing attempt stopped on
+``[ERROR DRT-1231] Pin injector.masks\[1\].holding\[25\]_reg/SI does not have access point``, and the
+second, with that pin's 4 nets routed again, finished clean. On read-back parasitics it left 995 setup
+misses at SS, the worst -348.8 ps at ``config_unit.in_settings_reg/D``, with hold +3.1 ps at FF. The worst
+path is the copied range check of the request engine (the sum of the first word and the word count against
+0x0009): 19 copied gates in a row, nearly every one into 13 to 22 fF of wire. Each copied gate was dropped
+at the mean place of the cells it connects, which strings a cone out between its sources and its register,
+where the base's placement had kept the same logic together. The run was stopped there.
+
+Next, the copied cones are to be placed by the global placer with every base cell fixed, so that each
+cone is placed as a whole against its sources and its register, before the same legalization.
 
 Not run yet
 -----------
 
-The routed ECO's repair round of P22 and its timing, the GDS and views of the ECO, the ECO's sign-off run
+A routed ECO database that meets setup, the GDS and views of the ECO, the ECO's sign-off run
 and own checks, the clean-checkout ``make signoff`` of base and ECO in one go, and ``signoff run --release``
 on the ECO's configuration.

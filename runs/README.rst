@@ -238,6 +238,15 @@ excluded.
      - 0
      - 0 router violations
      - not kept
+   * - P24
+     - ECO trial on P19, P23 with the new nets buffered to half the limits and new gates sized up
+     - ECO routed (second attempt after DRT-1231), stopped before its repair round
+     - -348.8 (flow, SS)
+     - not kept
+     - +3.1 ps at FF
+     - 0
+     - 0 router violations
+     - not kept
 
 The RTL is frozen as of commit 9f5ee0f. Runs from P7 on use that RTL, and a later RTL change needs a
 reason from a report, a review finding or a failing test.
