@@ -268,7 +268,21 @@ foreach line $chain_lines {
 close $handle
 puts [exec cat $build_dir/reports/scan_chains.txt]
 
-# LEGALIZATION
+# PLACEMENT
+# The global placer places the new cells with every start cell locked, so that each copied cone is placed
+# as a whole between its sources and its register. Dropped at the mean place of their neighbours, the
+# gates of the copied range check were strung out over 19 long wires (run P24).
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+global_placement -skip_initial_place -density $place_density
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 legalize_new $start_cells
 
 # REPAIR OF THE NEW NETS
