@@ -150,7 +150,7 @@ The counter interval of release 1.3 was reviewed in the same way, against the si
 ECO stage and sign-off configuration. The bench cases named below live in the ECO's patch
 (``eco/counter_interval.patch``) and run on the patched copy with ``make eco-check``. The flow runs named
 for E2 to E4 belong to the ECO stage (``make counter-eco``, ``make eco-signoff``), whose routed database
-does not meet setup yet (runs P20 to P24).
+does not meet setup yet (runs P20 to P25).
 
 .. list-table::
    :header-rows: 1

@@ -1,10 +1,10 @@
-Counter interval ECO, runs P19 to P24
+Counter interval ECO, runs P19 to P25
 =====================================
 
 Release 1.3 adds ``COUNTER_CONTROL`` (HOLD and CLEAR of the 27 statistics counters) as a functional ECO on
 release 1.2's routed layout. These runs built the base again, wrote the edit from the netlists and routed
-it five times. All of them ran in one session on this machine, the base at the Makefile's 12 threads on
-cores 0 to 11, the ECO trials P20 and P21 at 3 threads on cores 12 to 14, P22 to P24 at 12 threads.
+it six times. All of them ran in one session on this machine, the base at the Makefile's 12 threads on
+cores 0 to 11, the ECO trials P20 and P21 at 3 threads on cores 12 to 14, P22 to P25 at 12 threads.
 
 Base, run P19
 -------------
@@ -103,6 +103,11 @@ Setup at SS, on read-back parasitics after the first route:
      - -348.8 ps at ``config_unit.in_settings_reg/D``, 995 misses
      - the copied range check strung out between the configuration unit's registers (19 gates, 13 to 22 fF
        each); hold +3.1 ps at FF
+   * - P25
+     - P24 with the new cells placed by the global placer around locked start cells
+     - -290.0 ps at ``analyzer.tally_unit.counter[773]_reg/D``, 1,934 misses, 469 of them in the key
+       equation unit
+     - the HOLD trunk's star of 105 fF; the key equation misses not traced
 
 In P20's first repair round, SLVT swaps of the same footprint on 341 cells took the worst setup from
 -153.8 ps to +0.2 ps in the resizer's own timing; that round was stopped with its edit, which was wrong.
@@ -124,8 +129,15 @@ path is the copied range check of the request engine (the sum of the first word 
 at the mean place of the cells it connects, which strings a cone out between its sources and its register,
 where the base's placement had kept the same logic together. The run was stopped there.
 
-Next, the copied cones are to be placed by the global placer with every base cell fixed, so that each
-cone is placed as a whole against its sources and its register, before the same legalization.
+P25 placed the new cells with the global placer, every start cell locked, before the same legalization.
+The new cells' wire fell by about 3,900 um of half-perimeter length against P24, and the routed ECO left
+1,934 setup misses at SS, the worst -290.0 ps at ``analyzer.tally_unit.counter[773]_reg/D`` (hold +4.1 ps at
+FF). The HOLD trunk, sized up to a BUFx24, drives 105 fF of wire to the 27 per-counter inverters, and the
+slow inverter input costs 132 ps. 469 of the misses lie in the key equation unit, worst -274.5 ps at the
+enables of ``analyzer.key_equation_unit.g_group[5]``'s gate copies, whose logic the edit does not touch.
+Their cause was not traced in this session: the likely ones are the 7,258 nets routed again beside the new
+cells, and new cells that the global placer put among that unit's cells. The run was stopped before its
+repair round.
 
 Not run yet
 -----------

@@ -247,6 +247,15 @@ excluded.
      - 0
      - 0 router violations
      - not kept
+   * - P25
+     - ECO trial on P19, P24 with the new cells placed by the global placer
+     - ECO routed, stopped before its repair round
+     - -290.0 (flow, SS), 1,934 misses
+     - not kept
+     - +4.1 ps at FF
+     - 0
+     - 0 router violations
+     - not kept
 
 The RTL is frozen as of commit 9f5ee0f. Runs from P7 on use that RTL, and a later RTL change needs a
 reason from a report, a review finding or a failing test.
@@ -278,4 +287,4 @@ Records:
 - ``013_release_p17.rst``: the release 1.2 runs P17 and P18 from empty checkouts, its repeat of P13 and P14, the routed
   ECO's round and the sign-off figures against P11's.
 - ``014_counter_eco.rst``: the base rebuilt for the counter interval ECO (P19), the edit written from the
-  netlists, and the ECO trials P20 to P24 with their equivalence results and setup misses.
+  netlists, and the ECO trials P20 to P25 with their equivalence results and setup misses.
