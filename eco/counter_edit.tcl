@@ -285,6 +285,113 @@ foreach inst [$block getInsts] {
 }
 legalize_new $start_cells
 
+# NEW LOADS ON START NETS
+# A new gate that reads a start cell's net takes the nearest copy of that net in the base's buffer tree, and
+# the new loads of each copy go behind a buffer of their own, so that the start cell's driver keeps its load.
+# In run P25 the copied gates read the core reset synchronizer's own output, whose slew rose to 686 ps on
+# every reset path of the block.
+proc buffer_copies {net} {
+  global start_cells
+  set copies [list $net]
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![dict exists $start_cells [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} continue
+      lappend copies $output
+      lappend queue $output
+    }
+  }
+  return $copies
+}
+
+proc start_pin_places {net} {
+  global start_cells
+  set places {}
+  foreach iterm [$net getITerms] {
+    if {[dict exists $start_cells [[$iterm getInst] getName]]} {
+      lappend places [[$iterm getInst] getLocation]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend places [list [$box xMin] [$box yMin]]
+  }
+  return $places
+}
+
+set taps 0
+set direct 0
+set tap_direct_limit [expr {10 * $units}]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set driver [driver_of $net]
+  if {$driver ne ""} {
+    if {![dict exists $start_cells [[$driver getInst] getName]]} continue
+  } elseif {[llength [$net getBTerms]] == 0} {
+    continue
+  }
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [dict exists $start_cells [$inst getName]]} continue
+    if {[string match SDFH* [[$inst getMaster] getName]]} continue
+    lappend new_loads $iterm
+  }
+  if {[llength $new_loads] == 0} continue
+
+  set copies [buffer_copies $net]
+  set groups {}
+  foreach load $new_loads {
+    lassign [[$load getInst] getLocation] x y
+    set best ""
+    set best_distance 0
+    foreach copy $copies {
+      foreach place [start_pin_places $copy] {
+        set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $copy
+          set best_distance $distance
+        }
+      }
+    }
+    dict lappend groups $best [list $load $best_distance]
+  }
+  dict for {copy members} $groups {
+    if {[llength $members] == 1 && [lindex $members 0 1] <= $tap_direct_limit} {
+      set load [lindex $members 0 0]
+      $load disconnect
+      $load connect $copy
+      incr direct
+      continue
+    }
+    incr taps
+    set tap_net [odb::dbNet_create $block eco_counter_tap_net_$taps]
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] eco_counter_tap_$taps]
+    [$tap findITerm A] connect $copy
+    [$tap findITerm Y] connect $tap_net
+    set x 0
+    set y 0
+    foreach member $members {
+      set load [lindex $member 0]
+      $load disconnect
+      $load connect $tap_net
+      lassign [[$load getInst] getLocation] load_x load_y
+      incr x $load_x
+      incr y $load_y
+    }
+    $tap setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    $tap setPlacementStatus PLACED
+  }
+}
+puts "counter ECO: $taps tap buffers on start nets, $direct new loads moved to a nearer copy"
+global_connect
+legalize_new $start_cells
+
 # REPAIR OF THE NEW NETS
 # Start cells keep their size and the nets between start cells keep their wires. The new nets span the
 # configuration unit, the injector and the tally, and the copied gates come with the drive strengths of

@@ -24,7 +24,7 @@ MACROS = ("fakeregfile_128x64", "fakeram_256x64", "fakeram_256x128")
 HELD_LOW = ("scan_en", "test_mode")
 FLAVOR = "L"
 
-HOLD_REGISTER = "analyzer.counter_hold_reg"
+HOLD_REGISTER = "config_unit.registers.counter_hold_reg"
 CLEAR_REGISTER = "analyzer.counter_clear_reg"
 INCREMENT = re.compile(r"^analyzer\.tally_unit\.increment\[(\d+)\]_reg$")
 COUNTER = re.compile(r"^analyzer\.tally_unit\.counter\[(\d+)\]_reg$")
@@ -399,27 +399,6 @@ def cone(netlist, nets):
     return gates
 
 
-PASS_THROUGH = re.compile(r"^(BUF|HB)")
-
-
-def functional_loads(netlist, net):
-    # Scan inputs keep the flop's own output, so that shifting is unchanged. Buffers and delay cells that
-    # lead to a scan input are looked through, and the functional loads behind them are taken.
-    loads = set()
-    for name, pin in netlist.loads[net]:
-        if pin == "SI" or name.startswith("eco_"):
-            continue
-        cell = netlist.instances[name][0]
-        if PASS_THROUGH.match(cell) and netlist.kind(name) == "logic":
-            output = netlist.instances[name][1].get("Y")
-            behind = functional_loads(netlist, output)
-            if len(behind) != len(netlist.loads[output]):
-                loads |= behind
-                continue
-        loads.add((name, pin))
-    return loads
-
-
 def main():
     base_path, patched_path, edit_path, report_path = sys.argv[1:5]
     cells = read_liberty()
@@ -450,23 +429,35 @@ def main():
         output = f"eco_counter_{name.split('.')[-1][:-4]}_n"
         edit.register(f"SDFHx1_ASAP7_75t_{FLAVOR}", name, {"QN": output})
         base_values[output] = MASK ^ simulator.source("register:" + name)
-    hold_n = base.instances[HOLD_REGISTER][1]["QN"]
     clear_n = base.instances[CLEAR_REGISTER][1]["QN"]
 
+    # Cones are copied with the patterns of two seeds, since a function that the change alters only in rare
+    # states, such as the replay beat count behind the write decode, can look equal on one seed's patterns.
+    second = Simulator("karakul counter interval, seed 2")
+    second.aliases = dict(simulator.aliases)
+    base_values = simulate(base, simulator)
+    base_second = simulate(base, second)
+    patched_second = simulate(patched, second)
+    copier = ConeCopy(base, {net: (value, base_second.get(net, 0)) for net, value in base_values.items()},
+                      patched, {net: (value, patched_second.get(net, 0)) for net, value in patched_values.items()},
+                      edit)
+
     # HOLD
-    # Each increment register's output is seen by its counter through an OR with HOLD, since the flop gives
-    # the inverted increment. Scan inputs keep the flop's own output.
-    # HOLD and CLEAR reach every counter, so each flop drives a trunk buffer, and each counter has drivers of its
-    # own, which the stage places beside the counter's gates.
-    edit.comment("HOLD blocks every increment")
-    hold_trunk = edit.cell(f"BUFx12f_ASAP7_75t_{FLAVOR}", {"A": hold_n}, "Y")
+    # The increment registers take the next cycle's HOLD, which is the HOLD register's own data input. Each
+    # increment register's data passes through an AND with its inverse. A trunk inverter and a driver per
+    # counter carry it into the tally, and the stage places the drivers beside their counters' gates.
+    edit.comment("HOLD register input from the patched netlist")
+    hold_next = copier.copy(patched.instances[HOLD_REGISTER][1]["D"])
+    edit.move([(HOLD_REGISTER, "D")], hold_next)
+    edit.comment("HOLD blocks every increment register")
+    hold_trunk = edit.cell(f"INVx4_ASAP7_75t_{FLAVOR}", {"A": hold_next}, "Y")
     clear_trunk = edit.cell(f"BUFx12f_ASAP7_75t_{FLAVOR}", {"A": clear_n}, "Y")
     local = {}
 
     def driver(kind, counter):
         if (kind, counter) not in local:
-            if kind == "hold":
-                local[kind, counter] = edit.cell(f"INVx2_ASAP7_75t_{FLAVOR}", {"A": hold_trunk}, "Y")
+            if kind == "hold_n":
+                local[kind, counter] = edit.cell(f"BUFx4_ASAP7_75t_{FLAVOR}", {"A": hold_trunk}, "Y")
             elif kind == "clear":
                 local[kind, counter] = edit.cell(f"INVx2_ASAP7_75t_{FLAVOR}", {"A": clear_trunk}, "Y")
             else:
@@ -476,12 +467,12 @@ def main():
     increments = sorted((name for name in base.instances if INCREMENT.match(name)),
                         key=lambda name: int(INCREMENT.match(name).group(1)))
     for name in increments:
-        output = base.instances[name][1]["QN"]
-        loads = functional_loads(base, output)
-        hold = driver("hold", int(INCREMENT.match(name).group(1)) // 4)
-        gated = edit.cell(f"OR2x2_ASAP7_75t_{FLAVOR}", {"A": output, "B": hold}, "Y")
-        edit.move(loads, gated)
-    base_values = simulate(base, simulator)
+        data = base.instances[name][1]["D"]
+        if data == "1'b0":
+            continue
+        hold_n = driver("hold_n", int(INCREMENT.match(name).group(1)) // 4)
+        gated = edit.cell(f"AND2x2_ASAP7_75t_{FLAVOR}", {"A": data, "B": hold_n}, "Y")
+        edit.move([(name, "D")], gated)
 
     # CLEAR
     # In each counter the nets that carry its read select, as synthesis kept them, take CLEAR as well.
@@ -508,18 +499,15 @@ def main():
     # Every point that still differs on the patterns of any seed takes the whole cone of the patched
     # netlist, down to registers, ports and macros.
     remaining = compare(base, base_values, patched_points, patched_values)
-    new_points = {f"next {name}": patched_points[f"next {name}"] for name in new_registers}
+    new_points = {f"next {name}": patched_points[f"next {name}"] for name in new_registers if name != HOLD_REGISTER}
     report.append(f"after HOLD and CLEAR: {len(remaining)} points differ, and {len(new_points)} new registers")
-    # A function that the change alters only in rare states, such as the replay beat count behind the write
-    # decode, can look equal on one seed's patterns, so five more seeds are tried.
+    # Five more seeds are tried, as for the copies.
     for seed in range(2, 7):
         other = Simulator(f"karakul counter interval, seed {seed}")
         other.aliases = dict(simulator.aliases)
         other_base = simulate(base, other)
         other_patched = simulate(patched, other)
         remaining = sorted(set(remaining) | set(compare(base, other_base, patched_points, other_patched)))
-        if seed == 2:
-            base_second, patched_second = other_base, other_patched
     # The bits of a register share its update condition, so a register with one differing bit is copied whole.
     def register_of(point):
         return re.sub(r"\[\d+\]_reg$", "_reg", point)
@@ -528,9 +516,6 @@ def main():
                                          and point != register_of(point) and counterpart(point, patched_points)
                                          and point in endpoints(base)})
     report.append(f"on six seeds, with whole registers: {len(remaining)} points differ")
-    copier = ConeCopy(base, {net: (value, base_second.get(net, 0)) for net, value in base_values.items()},
-                      patched, {net: (value, patched_second.get(net, 0)) for net, value in patched_values.items()},
-                      edit)
     for point in remaining + sorted(new_points):
         target = counterpart(point, patched_points)
         name = point.split(" ", 1)[1]
