@@ -289,7 +289,8 @@ legalize_new $start_cells
 # A new gate that reads a start cell's net takes the nearest copy of that net in the base's buffer tree, and
 # the new loads of each copy go behind a buffer of their own, so that the start cell's driver keeps its load.
 # In run P25 the copied gates read the core reset synchronizer's own output, whose slew rose to 686 ps on
-# every reset path of the block.
+# every reset path of the block. The buffer stands beside the copy's pin nearest to its loads, because at
+# the loads' centre its input wire took start flops' outputs over the slew limit in run P26.
 proc buffer_copies {net} {
   global start_cells
   set copies [list $net]
@@ -384,7 +385,18 @@ foreach net [$block getNets] {
       incr x $load_x
       incr y $load_y
     }
-    $tap setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    set x [expr {$x / [llength $members]}]
+    set y [expr {$y / [llength $members]}]
+    set best ""
+    set best_distance 0
+    foreach place [start_pin_places $copy] {
+      set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $place
+        set best_distance $distance
+      }
+    }
+    $tap setLocation {*}$best
     $tap setPlacementStatus PLACED
   }
 }

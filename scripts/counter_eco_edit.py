@@ -413,6 +413,12 @@ def main():
     first = compare(base, base_values, patched_points, patched_values)
     report.append(f"base against patched RTL: {len(first)} of {len(endpoints(base))} compared points differ")
 
+    def driven(name):
+        pins = base.instances[name][1]
+        return [pins[pin] for pin in base.output_pins(name) if pin in pins]
+    unloaded = {name for name in base.instances if base.kind(name) == "logic" and
+                not any(base.loads.get(net) or net in base.outputs for net in driven(name))}
+
     shift_inputs = {(name, "SI"): pins["SI"] for name, (cell, pins) in base.instances.items() if "SI" in pins}
     shift_before = {pin: base_values.get(net, 0) for pin, net in shift_inputs.items()}
 
@@ -533,13 +539,12 @@ def main():
     report.append(f"cone copies: {copier.gates} gates, {copier.inverters} inverters")
 
     # DEAD LOGIC
+    # Cells without loads in the base, such as the clock tree's dummy loads, stay.
     edit.comment("gates left without loads")
     while True:
         dead = [name for name in base.instances
-                if base.kind(name) == "logic" and not name.startswith("eco_") and
-                all(not base.loads.get(base.instances[name][1].get(pin)) and
-                    base.instances[name][1].get(pin) not in base.outputs
-                    for pin in base.output_pins(name) if pin in base.instances[name][1])]
+                if base.kind(name) == "logic" and not name.startswith("eco_") and name not in unloaded and
+                not any(base.loads.get(net) or net in base.outputs for net in driven(name))]
         if not dead:
             break
         for name in sorted(dead):
