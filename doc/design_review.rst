@@ -149,8 +149,8 @@ Counter interval ECO
 The counter interval of release 1.3 was reviewed in the same way, against the signed-off interface, RTL,
 ECO stage and sign-off configuration. The bench cases named below live in the ECO's patch
 (``eco/counter_interval.patch``) and run on the patched copy with ``make eco-check``. The flow runs named
-for E2 to E4 belong to the ECO stage (``make counter-eco``, ``make eco-signoff``), whose routed database
-does not meet setup yet (runs P20 to P25).
+for E2 to E4 belong to the ECO stage (``make counter-eco``, ``make eco-signoff``). The routed ECO met
+setup and hold from run P26 on (``runs/014_counter_eco.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -169,8 +169,8 @@ does not meet setup yet (runs P20 to P25).
      - The upper twelve address bits are checked ahead of the bank and the low four inside it, so every
        write select covers the whole word address.
      - ``test=protocol`` (six ``COUNTER_CONTROL`` values, every writable register read back unchanged),
-       the register check of every run (0x0008 to 0x0009 served); equiv on the edited database of
-       run P22 (no register differs, one Chien register undecided by the prover), rtl not run yet
+       the register check of every run (0x0008 to 0x0009 served); equiv and rtl in the ECO's sign-off
+       (run P26: 6 of 6 and 7 of 7 passed)
    * - E2
      - Two new flops stitched into a core chain of 880 make the scan check fail, because its monitor takes
        each chain's length from the base's chain report, and a flop stitched into the nearest chain adds
@@ -178,8 +178,8 @@ does not meet setup yet (runs P20 to P25).
      - serious
      - Each new flop joins the chain next to a flop on its own clock leaf, and the ECO stage writes the
        chain report again.
-     - ``make scan-check`` and its fault case on the ECO database, hold-buffer share (not run yet; the
-       stage writes the chain report with chains 9 and 11 one flop longer in run P23)
+     - ``make scan-check`` and its fault case on the ECO database, hold-buffer share (run P26: both
+       passed, with chains 9 and 11 one flop longer in the rewritten chain report)
    * - E3
      - The routed repair of release 1.1 locks only cells whose master and place are unchanged, so a
        resized start cell can move, which [frozen] placement refuses. It also routes again every net
@@ -189,7 +189,7 @@ does not meet setup yet (runs P20 to P25).
      - The ECO's repair locks every start cell and only adds cells or swaps a cell within its footprint.
        The target for rerouted nets counts the neighbours that the router takes again.
      - [frozen] in the ECO's configuration, cells and nets against the ECO's targets in its run record
-       (not run yet)
+       (run P26: ``frozen`` 6 of 6 and ``goals`` 7 of 7 passed)
    * - E4
      - ``make signoff`` at another thread count rebuilds a base that differs from the signed-off one, and
        a clean rebuild of release 1.1 at the same thread count missed hold at FF and clock slew at TT, so
@@ -200,7 +200,8 @@ does not meet setup yet (runs P20 to P25).
        recorded figures.
      - runs P17 and P18, two clean rebuilds of release 1.2 that signed off; run P19, a rebuild whose
        sign-off failed only on the order of the SDC views' derates, which ``make release-base-check``
-       refused, and which the views script now fixes
+       refused, and which the views script now fixes; run P28, the release run of 1.3, whose base signed
+       off with P17's figures before the ECO stage ran
    * - E5
      - With 15 corrected symbols in every codeword at line rate, ``CORRECTED_SYMBOLS`` saturates after
        about 14.7 s while ``TOTAL_CW`` counts on, so a long interval reads a low ratio with no flag.

@@ -1,4 +1,4 @@
-Counter interval ECO, runs P19 to P25
+Counter interval ECO, runs P19 to P28
 =====================================
 
 Release 1.3 adds ``COUNTER_CONTROL`` (HOLD and CLEAR of the 27 statistics counters) as a functional ECO on
@@ -107,7 +107,17 @@ Setup at SS, on read-back parasitics after the first route:
      - P24 with the new cells placed by the global placer around locked start cells
      - -290.0 ps at ``analyzer.tally_unit.counter[773]_reg/D``, 1,934 misses, 469 of them in the key
        equation unit
-     - the HOLD trunk's star of 105 fF; the key equation misses not traced
+     - the HOLD trunk's star of 105 fF; the key equation misses came from the core reset synchronizer's
+       output, which the copied gates loaded directly (686 ps slew)
+   * - P26
+     - HOLD a cycle ahead at the increment registers, new loads on start nets behind tap buffers
+     - +4.0 ps, no miss; hold +2.0 ps at FF
+     - sign-off failed on slew at SS: tap buffers at their loads' centre loaded start flops over long
+       wires (32 pins, worst 350.8 ps against 320)
+   * - P27
+     - P26 with each tap beside the start net's pin nearest its loads, base dummy loads kept
+     - +2.0 ps, no miss; hold +1.8 ps at FF
+     - met with no repair round
 
 In P20's first repair round, SLVT swaps of the same footprint on 341 cells took the worst setup from
 -153.8 ps to +0.2 ps in the resizer's own timing; that round was stopped with its edit, which was wrong.
@@ -139,9 +149,127 @@ Their cause was not traced in this session: the likely ones are the 7,258 nets r
 cells, and new cells that the global placer put among that unit's cells. The run was stopped before its
 repair round.
 
-Not run yet
------------
+Runs P26 and P27
+----------------
 
-A routed ECO database that meets setup, the GDS and views of the ECO, the ECO's sign-off run
-and own checks, the clean-checkout ``make signoff`` of base and ECO in one go, and ``signoff run --release``
-on the ECO's configuration.
+P25's misses had two causes. 864 of them started at the HOLD flop. The edit put HOLD on the increment
+registers' outputs, which start the counters' 13-level carry chains (+48.3 ps in the base at
+``counter[773]``), so HOLD had to cross the tally within a flop's clock to output. 1,070 started at
+``aligner.reader[0].lane_reader.pointer_sync.rst_reg``, which synthesis merged with the core reset
+synchronizer: 24 copied gates read its output directly, and the base's reset tree behind it saw 686 ps of
+slew (fanout 26, 53.1 fF), which reached the key equation unit's clock gate enables.
+
+For P26 the patched RTL moves HOLD one stage ahead. The tally's increment stage takes the HOLD register's
+next state and loads zero while it is set, so the increment registers hold exactly what the counters took
+before, cycle for cycle, and the counters' and clock gates' logic no longer sees HOLD. The latency monitor
+of the analyzer retires each codeword when the increment stage takes it. The patched copy's bench,
+coverage and mutants passed (20/20, 3/3, 2/2). The generator now puts an AND with the inverted HOLD input on
+each increment register's data and copies that input's cone (27 gates) from the patched netlist. The
+stage connects every new load of a start cell's net to the nearest copy of that net in the base's buffer
+tree, and puts the new loads of each copy behind a tap buffer. P26's edit stage added 634 cells from the
+script, 142 taps and 6 slew buffers, and the first route met setup and hold in every mode and corner
+(+4.0 ps at SS, hold +2.0 ps at FF). Its ECO sign-off run gave::
+
+   FAIL  electrical   11 of 13 items passed, 589 s
+           fail slew/func/SS: 32 pins over; worst eco_counter_tap_15/A 0.3508 ns (at most 0.32), eco_counter_tap_65/A 0.3507 ns (at most 0.32)
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL karakul_fec_eco (not signed off): 27 passed; failed: electrical, record; not applicable: lock, antenna, rebuilt, levels, faults
+
+``equiv`` passed 6 of 6 and decided ``analyzer.chien_unit.flags[12]_reg`` as well, so the tool row and
+the unchanged-cone check that stood in for it are gone. ``frozen`` passed with 239 removed cells listed,
+38 of which were clock tree dummy loads that had no loads in the base and that the dead-gate sweep took.
+The slew misses were on start flops' outputs (``aligned_reg/QN`` 343.3 ps, 113.8 ps in the base): each
+tap stood at its loads' centre, so its input wire ran from the start net across the block.
+
+P27 puts each tap beside the start net's pin nearest its loads, and the sweep leaves every cell that had
+no loads in the base. The edit stage added 634 + 123 + 6 = 763 cells, removed 201 and listed 8,195 nets to
+route again; the first route met setup and hold with no repair round, and no pin exceeds 320 ps of slew at
+SS on read-back parasitics.
+
+.. list-table:: Run P27, worst paths on read-back parasitics (flow timing)
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup
+     - Hold
+   * - func, SS
+     - +2.0 ps, ``analyzer.tally_unit.increment[23]_reg`` to ``counter[177]_reg``
+     - +12.1 ps
+   * - func, TT
+     - +182.5 ps
+     - +9.3 ps
+   * - func, FF
+     - +264.9 ps, ``cfg_out_ready`` to ``config_unit.pair_index[1]_reg``
+     - +1.8 ps at ``config_unit.beat_data[6]_reg/D``
+   * - scan_shift, SS, TT, FF
+     - +3,707.9, +4,062.4, +4,244.7 ps
+     - +12.1, +9.3, +1.8 ps
+
+.. image:: placement_1.3.png
+   :width: 360
+   :alt: run P27, the ECO's cells marked
+
+The ECO's 763 cells (marked) lie in the tally and the configuration unit, with the taps beside the start
+nets that they read in the aligner, the injector and the log.
+
+Release run P28
+---------------
+
+P28 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit 70cdbbc with an empty ``HOME``,
+at 12 threads on cores 0 to 11, in 3 h 8 min of wall time. The base repeated P17's figures (the routed
+ECO's one round with 10 delay cells, 92 cells changed, 3,096 nets and the same DRT-1231 pin), its sign-off
+gave ``SIGNOFF PASS karakul_fec: 29 passed`` with ``rebuilt`` 7 of 7, and ``release-base-check`` passed. The
+ECO stage then wrote an edit identical to P27's, byte for byte, and its routed timing repeated P27's to the
+tenth of a picosecond. The ECO's sign-off::
+
+   PASS  equiv        6 of 6 items passed, 300 s
+   PASS  frozen       6 of 6 items passed, 382 s
+   PASS  electrical   13 of 13 items passed, 714 s
+   PASS  rtl          7 of 7 items passed, 1226 s
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS karakul_fec_eco: 29 passed; not applicable: lock, antenna, levels, faults, record
+
+.. list-table:: ECO figures, run P28 sign-off
+   :header-rows: 1
+
+   * - Figure
+     - Base (P28)
+     - ECO (P28)
+   * - setup at SS, func
+     - +11.6 ps
+     - +2.0 ps
+   * - hold at FF, TT, SS
+     - +4.3, +9.3, +11.9 ps
+     - +1.8, +9.3, +12.1 ps
+   * - placed cells, cell area
+     - 81,217, 12,241.6 um2
+     - 81,779, 12,294.9 um2
+   * - wire length
+     - 646,728 um
+     - 650,667 um
+   * - core_clk insertion and skew at SS
+     - see ``clock_report_p17.rst``
+     - 283.6 to 332.7 ps, 49.0 ps (``clock_report_p28.rst``)
+   * - cells added, removed, moved, resized
+     -
+     - 763, 201, 0, 0
+   * - nets routed again
+     -
+     - 6,991 (the stage listed 8,195 to route again)
+
+Every own check passed on the ECO's database and refused its bad input: scan shift through all 16 chains
+with chains 9 and 11 at 882 flops, the reset check on the patched RTL, the clock report, hold buffers
+0.96%, SLVT 1.07%, the floorplan check (utilization 0.523) and the views check (502 pins, 42 timed
+ports). The ECO's small views equal the committed ``releases/1.3/views`` (``rebuilt`` 7 of 7).
+
+``signoff run signoff/karakul_fec_eco.toml --release`` then ran in the clone's patched copy, with its own
+output folder, and compared the figures with the rows that P28 had recorded::
+
+   SIGNOFF PASS karakul_fec_eco: 30 passed; not applicable: lock, antenna, levels, faults
+
+Not run
+-------
+
+The CI command ran from a fresh clone of commit 70cdbbc beside P28's sign-off, on cores 12 to 14, and
+passed in 952 s. No bench case drives a counter to saturation inside an interval (design review E5).

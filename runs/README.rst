@@ -256,6 +256,33 @@ excluded.
      - 0
      - 0 router violations
      - not kept
+   * - P26
+     - 9e94ca1, ECO on P19, HOLD a cycle ahead, taps on start nets
+     - ECO routed and signed (FAIL: slew at SS, record)
+     - +4.0 (flow and sign-off, SS)
+     - 0
+     - +2.0 ps at FF
+     - 0
+     - 0 router violations, sign-off ``drc`` passed
+     - 12,292 (sign-off ``cell_area_um2``)
+   * - P27
+     - 70cdbbc, ECO on P19, taps beside the start pins
+     - ECO routed, GDS and views
+     - +2.0 (flow, SS)
+     - 0
+     - +1.8 ps at FF
+     - 0
+     - 0 router violations
+     - not measured (its sign-off was stopped for P28's memory)
+   * - P28
+     - 70cdbbc, release 1.3 from an empty checkout, base and ECO
+     - base and ECO signed off (SIGNOFF PASS each)
+     - base +11.6, ECO +2.0 (sign-off, SS)
+     - 0
+     - base +4.3 ps, ECO +1.8 ps at FF
+     - 0
+     - 0
+     - base 12,241.6, ECO 12,294.9 (sign-off)
 
 The RTL is frozen as of commit 9f5ee0f. Runs from P7 on use that RTL, and a later RTL change needs a
 reason from a report, a review finding or a failing test.
@@ -287,4 +314,5 @@ Records:
 - ``013_release_p17.rst``: the release 1.2 runs P17 and P18 from empty checkouts, its repeat of P13 and P14, the routed
   ECO's round and the sign-off figures against P11's.
 - ``014_counter_eco.rst``: the base rebuilt for the counter interval ECO (P19), the edit written from the
-  netlists, and the ECO trials P20 to P25 with their equivalence results and setup misses.
+  netlists, the ECO trials P20 to P25 with their equivalence results and setup misses, the ECO that met
+  timing (P26, P27) with ``placement_1.3.png``, and the release run P28.

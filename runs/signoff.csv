@@ -13,3 +13,17 @@ karakul_fec,setup_slack_ns,0.011589
 karakul_fec,synth_cells,76622
 karakul_fec,timed_endpoints,54443
 karakul_fec,wire_length_um,646728
+karakul_fec_eco,bench_analyzer_cycles_per_codeword,34
+karakul_fec_eco,cell_area_um2,12294.9
+karakul_fec_eco,core_area_um2,38041.4
+karakul_fec_eco,die_area_um2,39745.3
+karakul_fec_eco,excepted_endpoints,105224
+karakul_fec_eco,exceptions,11
+karakul_fec_eco,hold_slack_ns,0.001778
+karakul_fec_eco,max_delays_ns,11
+karakul_fec_eco,period_ns,1
+karakul_fec_eco,power_mw,98.2096
+karakul_fec_eco,setup_slack_ns,0.001983
+karakul_fec_eco,synth_cells,76643
+karakul_fec_eco,timed_endpoints,54453
+karakul_fec_eco,wire_length_um,650667
