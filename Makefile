@@ -42,8 +42,10 @@ $(BUILD_DIR)/1_synth_units.txt: $(RTL_FILES) $(FLOW_DIR)/lib/synth.tcl $(SETUP) 
 	cat $@
 
 # PLACEMENT STAGES
-# Each stage reads the database of the one before and writes its own.
-$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(FLOW_DIR)/lib/floorplan.tcl
+# Each stage reads the database of the one before and writes its own. The floorplan derives the outline
+# from synthesis, or takes a fixed one (outline.tcl) for a tile that must drop into another's slots.
+FLOORPLAN_SCRIPT ?= floorplan.tcl
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(FLOW_DIR)/lib/$(FLOORPLAN_SCRIPT)
 $(BUILD_DIR)/3_scan_swap.odb: $(BUILD_DIR)/2_floorplan.odb $(FLOW_DIR)/lib/scan_swap.tcl
 $(BUILD_DIR)/4_grid.odb: $(BUILD_DIR)/3_scan_swap.odb $(FLOW_DIR)/lib/grid.tcl
 $(BUILD_DIR)/5_taps.odb: $(BUILD_DIR)/4_grid.odb $(FLOW_DIR)/lib/taps.tcl
@@ -113,8 +115,9 @@ $(FINAL_REPORTS): $(BUILD_DIR)/reports/19_%.txt: $(BUILD_DIR)/18_eco.spef $(FLOW
 $(BUILD_DIR)/$(DESIGN).gds: $(BUILD_DIR)/18_eco.odb $(FLOW_DIR)/lib/gds.tcl $(FLOW_DIR)/lib/gds.py
 	$(OPENROAD) -log $(BUILD_DIR)/logs/19_gds.log $(FLOW_DIR)/lib/gds.tcl
 
-.PHONY: cts route gds clock-report hold-buffer-share slvt-share test-clock-report test-hold-buffer-share test-slvt-share
+.PHONY: cts global-route route gds clock-report hold-buffer-share slvt-share test-clock-report test-hold-buffer-share test-slvt-share
 cts: $(BUILD_DIR)/14_hold_repair.odb
+global-route: $(BUILD_DIR)/15_global_route.odb
 route: $(BUILD_DIR)/18_eco.odb
 gds: $(BUILD_DIR)/$(DESIGN).gds
 
@@ -165,6 +168,21 @@ test-check-views: $(VIEWS_LAYOUT) $(VIEWS_MODELS) $(VIEWS_CONSTRAINTS)
 	grep -m 1 "FAIL FF model .* differs" $(SPOILED_VIEWS).txt
 	grep "FAIL scan_shift.sdc sources /opt/signoff/sdc.tcl" $(SPOILED_VIEWS).txt
 	grep "FAIL func.sdc leaves .* endpoints unconstrained" $(SPOILED_VIEWS).txt
+
+# DROP-IN CHECK
+# A grade's abstract against the released abstract whose slots it takes: size, pins, pin shapes and layers.
+DROPIN_RELEASE ?= releases/1.3/views/karakul_fec.lef
+.PHONY: check-dropin test-check-dropin
+check-dropin: $(VIEWS_DIR)/$(DESIGN).lef
+	python3 scripts/check_dropin.py $< $(DROPIN_RELEASE)
+
+# The case grows the die by one row and moves a receive pin one step, and the check must name both.
+SHIFTED_ABSTRACT = $(VIEWS_DIR)_shifted.lef
+test-check-dropin: $(VIEWS_DIR)/$(DESIGN).lef
+	python3 tests/cases/shifted_abstract.py $< $(SHIFTED_ABSTRACT)
+	python3 scripts/check_dropin.py $(SHIFTED_ABSTRACT) $(DROPIN_RELEASE) > $(SHIFTED_ABSTRACT).txt; test $$? -eq 1
+	grep "FAIL size .* released as 197.856 x 200.88 um" $(SHIFTED_ABSTRACT).txt
+	grep "FAIL pin rx_data0\[0\] shapes differ" $(SHIFTED_ABSTRACT).txt
 
 # CHECKS ON THE ROUTED DESIGN
 # Each takes the filled layout unless ROUTED names another database, such as the one after the tree.
@@ -257,12 +275,13 @@ reset-check: $(RESET_CHECK_DIR)/karakul_reset_check.vvp
 # The patched copy has lost the reset of cfg_out_valid's register, so the check must fail on it. A crash is
 # no failure of the check, so the finding itself is required as well.
 RESET_FAULT_DIR = $(RESET_CHECK_DIR)/fault
+RESET_RTL_DIR ?= rtl
 reset-check-fault: tb/models/fakeregfile_128x64.v $(KIT_MODELS) $(RESET_CHECK_TB)
 	rm -rf $(RESET_FAULT_DIR)
 	mkdir -p $(RESET_FAULT_DIR)
-	cp -r rtl $(RESET_FAULT_DIR)
+	cp -r $(RESET_RTL_DIR) $(RESET_FAULT_DIR)/rtl
 	patch -p1 -d $(RESET_FAULT_DIR) < tests/faults/reset_check_response_valid.patch
-	$(IVERILOG) -o $(RESET_FAULT_DIR)/karakul_reset_check.vvp $(addprefix $(RESET_FAULT_DIR)/,$(RTL_FILES)) $^ 2> $(RESET_FAULT_DIR)/iverilog.log || (cat $(RESET_FAULT_DIR)/iverilog.log && false)
+	$(IVERILOG) -o $(RESET_FAULT_DIR)/karakul_reset_check.vvp $(addprefix $(RESET_FAULT_DIR)/rtl/,$(notdir $(RTL_FILES))) $^ 2> $(RESET_FAULT_DIR)/iverilog.log || (cat $(RESET_FAULT_DIR)/iverilog.log && false)
 	vvp -n -l $(RESET_FAULT_DIR)/together.log $(RESET_FAULT_DIR)/karakul_reset_check.vvp +case=together; test $$? -ne 0
 	grep "cfg_out_valid is unknown" $(RESET_FAULT_DIR)/together.log
 
@@ -420,6 +439,109 @@ ci:
 	$(RUN) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage
 	$(MAKE) model-test reset-check reset-check-fault
 	$(MAKE) early check-floorplan test-check-floorplan CHECKED=$(PLACED)
+	$(MAKE) grade-ci
+
+# The grade's design and bench checks, its ratio bench, and its constraints by --early on its netlist.
+.PHONY: grade-ci
+grade-ci: $(GRADE_STAMP)
+	$(RUN) signoff run signoff/$(GRADE).toml -j $(THREADS) --only lock,design,bench
+	$(MAKE) grade-ratio-bench
+	$(MAKE) synth $(GRADE_ARGS)
+	$(RUN) signoff run signoff/$(GRADE).toml -j $(THREADS) --early $(GRADE_BUILD)/1_synth.v
+
+# SPEED GRADE
+# The 1,100 MHz grade (karakul_fec_1100) is release 1.3's function in the 1.0 GHz tile's outline. Its sources
+# are a copy with the counter interval patch and then the grade's own patches (grade/*.patch), and it runs
+# the same flow with the block settings and constraints of flow/karakul_fec_1100. The 1.0 GHz sources and
+# scripts are not touched, so the base and ECO keep rebuilding their releases. A target grade-X makes X for
+# the grade, such as grade-place or grade-route.
+GRADE = karakul_fec_1100
+GRADE_BUILD = build/$(GRADE)
+GRADE_SOURCES = $(GRADE_BUILD)/sources
+GRADE_PATCHES = $(sort $(wildcard grade/*.patch))
+SOURCE_RTL := $(sort $(wildcard rtl/*.sv))
+GRADE_RTL = $(GRADE_SOURCES)/rtl/karakul_pkg.sv $(filter-out %/karakul_pkg.sv,$(patsubst rtl/%,$(GRADE_SOURCES)/rtl/%,$(SOURCE_RTL)))
+GRADE_ARGS = DESIGN=$(GRADE) BUILD_DIR=$(GRADE_BUILD) RTL_FILES="$(GRADE_RTL)" FLOORPLAN_SCRIPT=outline.tcl
+GRADE_STAMP = $(GRADE_SOURCES)/patched
+
+$(GRADE_STAMP): eco/counter_interval.patch $(GRADE_PATCHES) $(SOURCE_RTL) $(wildcard tb/*.sv model/*.py model/*/*.py doc/interface.rst)
+	rm -rf $(GRADE_SOURCES)
+	mkdir -p $(GRADE_SOURCES)
+	cp -r rtl tb model doc $(GRADE_SOURCES)
+	patch -p1 -s -d $(GRADE_SOURCES) < eco/counter_interval.patch
+	for grade_patch in $(GRADE_PATCHES); do patch -p1 -s -d $(GRADE_SOURCES) < $$grade_patch || exit 1; done
+	touch $@
+
+$(GRADE_RTL): $(GRADE_STAMP)
+
+.PHONY: grade-sources grade-signoff grade-own-checks
+grade-sources: $(GRADE_STAMP)
+
+grade-%: $(GRADE_STAMP)
+	$(MAKE) $* $(GRADE_ARGS)
+
+# The grade's sign-off, as for the base: the layout to its routed ECO, then the GDS, views and final reports,
+# then the sign-off command beside the own checks, which take the grade's build folder and patched RTL and
+# add the drop-in check and the ratio bench.
+GRADE_CHECKS = $(SIGNOFF_CHECKS) check-dropin test-check-dropin
+GRADE_CHECK_ARGS = $(GRADE_ARGS) SCAN_CHECK_DIR=$(GRADE_BUILD)/scan_check RESET_CHECK_DIR=$(GRADE_BUILD)/reset_check \
+  RESET_RTL_DIR=$(GRADE_SOURCES)/rtl SCAN_DB=$(GRADE_BUILD)/18_eco.odb CHECKED=$(GRADE_BUILD)/18_eco.odb \
+  ROUTED=$(GRADE_BUILD)/18_eco.odb
+grade-signoff: $(GRADE_STAMP)
+	$(MAKE) route $(GRADE_ARGS)
+	$(MAKE) -j $(POST_JOBS) gds views final-reports $(GRADE_ARGS)
+	status=0; \
+	$(MAKE) grade-own-checks > $(GRADE_BUILD)/logs/own_checks.log 2>&1 & checks=$$!; \
+	$(RUN) signoff run signoff/$(GRADE).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	wait $$checks || status=1; \
+	cat $(GRADE_BUILD)/logs/own_checks.log; \
+	exit $$status
+
+grade-own-checks: $(GRADE_STAMP)
+	status=0; \
+	$(MAKE) -k -j $(POST_JOBS) --output-sync=target $(GRADE_CHECKS) $(GRADE_CHECK_ARGS) || status=1; \
+	$(MAKE) grade-ratio-bench || status=1; \
+	exit $$status
+
+# GRADE RATIO BENCH
+# The grade's own bench runs the 96-word lane skew and the transmit FIFO's wander on the grade's RTL at its
+# core period, and at 1.0 ns as a control. A failing run passes the target only while signoff/pending lists
+# it under grade-ratio-bench, and a listed run that passes fails it, so that the row is removed. The kit's
+# RAM models OR each write into the old word, which would leave stale bits in a log entry written again
+# after a core reset, so the bench reads copies that write the word as it is.
+RATIO_BENCH_DIR = build/grade_ratio
+RATIO_PERIODS = 0.909 1.0
+RATIO_RUNS = test=skew96+marker_period=6 test=skew96+marker_period=8 test=skew96+marker_period=32 \
+  test=fifo_wander test=fifo_restart
+RATIO_RAMS = $(RATIO_BENCH_DIR)/models/fakeram_256x64.v $(RATIO_BENCH_DIR)/models/fakeram_256x128.v
+RATIO_BENCH_FILES = tests/grade_ratio/icg_model.sv tb/models/fakeregfile_128x64.v $(RATIO_RAMS) $(GRADE_RTL) \
+  tb/karakul_tb_pkg.sv tb/karakul_line_model.sv tests/grade_ratio/karakul_ratio_tb.sv
+VERILATOR_BENCH = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN --x-initial unique --x-assign unique
+
+$(RATIO_RAMS): $(RATIO_BENCH_DIR)/models/%.v: $(KIT_VERILOG)/%.v
+	mkdir -p $(@D)
+	sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' $< > $@
+	grep -q "mem\[addr_in\] <= wd_in;" $@
+
+$(RATIO_BENCH_DIR)/obj/ratio_bench: $(RATIO_BENCH_FILES)
+	$(RUN) $(VERILATOR_BENCH) -j $(THREADS) --Mdir $(RATIO_BENCH_DIR)/obj --top-module karakul_ratio_tb -o ratio_bench \
+	  $(RATIO_BENCH_FILES) > $(RATIO_BENCH_DIR)/build.log 2>&1 || (cat $(RATIO_BENCH_DIR)/build.log && false)
+
+.PHONY: grade-ratio-bench
+grade-ratio-bench: $(GRADE_STAMP) $(RATIO_BENCH_DIR)/obj/ratio_bench
+	status=0; \
+	for period in $(RATIO_PERIODS); do for run in $(RATIO_RUNS); do \
+	  log=$(RATIO_BENCH_DIR)/$$(echo $$run | tr '=+' '__')_$$period.log; \
+	  $(RUN) $(RATIO_BENCH_DIR)/obj/ratio_bench +verilator+seed+1 $$(echo +$$run | sed 's/+/ +/g') \
+	    +period_ns=$$period > $$log 2>&1; \
+	  if grep -q "^BENCH PASS" $$log; then result=PASS; else result=FAIL; fi; \
+	  listed=$$(grep "^grade-ratio-bench $$run " signoff/pending | grep -c -F "$$period ns"); \
+	  if [ $$result = FAIL ] && [ $$listed -gt 0 ]; then result="FAIL (listed in signoff/pending)"; \
+	  elif [ $$result = FAIL ] || [ $$listed -gt 0 ]; then status=1; fi; \
+	  echo "$$run +period_ns=$$period: $$result"; \
+	done; done; \
+	exit $$status
 
 # SIGN-OFF
 # From an empty build folder this rebuilds the tile to GDS and its hand-off views, then runs the sign-off
@@ -428,7 +550,9 @@ ci:
 # and run POST_JOBS at a time. The own checks run beside the sign-off command, POST_JOBS at a time, with
 # their output in a log that is printed after the command's. Every check runs even after one has failed, and
 # the target fails if any did. SIGNOFF_ARGS=--record renews runs/signoff.csv from the run. The counter
-# interval ECO of release 1.3 then runs on that base, with its own sign-off and checks (eco-signoff).
+# interval ECO of release 1.3 then runs on that base, with its own sign-off and checks (eco-signoff), and
+# last the 1,100 MHz grade (grade-signoff). The levels run one after the other, because each detailed route
+# takes about 33 GB.
 SIGNOFF_ARGS ?=
 POST_JOBS = 4
 SIGNOFF_CHECKS = scan-check scan-check-fault reset-check reset-check-fault clock-report test-clock-report \
@@ -445,6 +569,7 @@ signoff:
 	wait $$checks || status=1; \
 	cat $(OWN_CHECKS_LOG); \
 	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) grade-signoff || status=1; \
 	exit $$status
 
 # Each check is a target of its own, so that one that fails is named and the others still run.

@@ -758,3 +758,249 @@ The Python model in ``model/`` follows this note and the Karakul-FEC interface: 
 encoding, marker codewords, lane words with skew, swap and bit offsets, the injector, the solver, the
 Chien search, counters and log entries. ``python3 model/test_model.py`` runs its self-test, and
 ``python3 model/make_cases.py`` writes the cases in ``tests/cases/`` that the testbench reads.
+
+Speed grade at 1,100 MHz
+------------------------
+
+The 1,100 MHz grade (``karakul_fec_1100``) is a second implementation of release 1.3 with ``core_clk`` at
+0.909 ns. It must drop into the slots of the 1.0 GHz tile, so it keeps that tile's die (197.86 x
+200.88 um), core, pins and pin order, macro places and orientations, power grid and clock entry at the
+southwest corner. The lane and transmit clocks, the scan shift clock and every other budget stay as they
+are, utilization included. The macro powers of the IR-drop budget are taken 10% higher (4.4, 6.6 and
+2.2 mW), because the core-side macro ports run 10% faster.
+
+Function
+~~~~~~~~
+
+The grade carries release 1.3's function. Its sources are a copy of the frozen sources with the counter
+interval patch (``eco/counter_interval.patch``) and then the grade's own patches in ``grade/``, so that
+``COUNTER_CONTROL`` is synthesized in and not added by ECO. The 1.0 GHz sources, flow inputs and
+releases are not changed. The one grade patch is ``grade/marker_time.patch``, which follows from the
+clock ratio below.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The grade's floorplan does not derive the outline from synthesis. ``flow/lib/outline.tcl`` takes the
+die from the grade's block setup, the macro places are a table of release 1.2's lower-left corners and
+orientations, and every signal pin takes the layer and shape of release 1.3's abstract. The utilization
+target of the 1.0 GHz tile holds: the floorplan check allows 52.5% of the core at placement, and the
+grade's synthesis is release 1.3's patched netlist, 10,775 um2 of cells before scan.
+
+Path budget
+~~~~~~~~~~~
+
+At SS a core path has about 830 ps, 90 ps less than at 1.0 GHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - clock period
+     - 909
+   * - setup uncertainty
+     - -30
+   * - flop setup at SS
+     - -25
+   * - 5% OCV on the branches that are not shared
+     - -25
+   * - available to the path
+     - 829
+
+At 1.0 GHz the tally's counters, the key-equation loop and the configuration-to-injector rate compare
+were nearest the wall. The outline is fixed and the floorplan check leaves some 60 to 110 um2 of cell
+area, so the means of closure cost almost no area. In order, they are SLVT swaps within the footprint on
+failing paths (the 35% share allows far more than the 1.1% used at 1.0 GHz), sizing paid for by
+downsizing cells with slack, tighter placement of the tally and the key-equation array, and last,
+synthesis for the target within the cell-area ceiling. The RTL is changed for speed only where a report
+shows a path that these means cannot close, as a grade patch.
+
+Clock tree, offsets and hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree, offsets and repair are those of the 1.0 GHz tile. The key-equation loop is a self-loop
+through its discrepancy registers, so launch and capture move together and skew cannot help it. The RAM
+read paths had at least +278 ps of setup slack at SS with their early offsets of 58 to 74 ps. Offsets
+therefore stay early and on the RAM clock pins only. A late offset is not planned. If a report calls for
+one, it is first specified here, in the tree stage's bounds, in the clock report and in the offset table,
+within 350 ps of insertion at SS (release 1.2's core sinks arrive at 283.0 to 329.1 ps).
+
+Every SLVT cell is a hold risk at FF, and hold is paid from the 8% buffer budget, whose area also counts
+against the outline. The pre-route hold margin is the 1.0 GHz tile's 10 ps, set from the measured change
+over routing, and the routed ECO mends what routing leaves. The clock pin slew targets are those of the
+1.0 GHz tile (45 ps on the lane and transmit trees at placement, 55 ps on every register clock pin in the
+routed ECO), under the 60 ps limit at TT.
+
+Clock ratio
+~~~~~~~~~~~
+
+The 1,100 MHz grade runs ``core_clk`` at 0.909 ns and keeps the four lane clocks and ``tx_clk`` at
+664.0625 MHz (1.5058 ns). A lane word lasts 1.657 core cycles instead of 1.506, and a codeword lasts
+56.3 core cycles instead of 51.2. The core stream is valid in 34 of every 56.3 cycles, about three
+cycles of five.
+
+No frequency tolerance is specified for any clock. The lanes and ``tx_clk`` come from one far-end clock and
+cannot drift against each other. An offset of 100 ppm against the core clock would move every figure
+below by less than 0.02 core cycles, so we leave it out. Lane phases are arbitrary. We cover them by
+counting, for each crossing, the most edges of one clock that can fall into one cycle of the other. One
+lane or tx cycle holds at most 2 core edges, as at 1.0 GHz, and one core cycle holds at most one lane or
+tx edge.
+
+Counts of lane words, beats or tx cycles keep their meaning at the grade. Counts of core cycles that
+stand for core work keep their margin in cycles. Only counts of core cycles that stand for lane time
+become shorter, by 9%, and the marker time is the one among them that runs out.
+
+.. list-table:: Ratio-dependent constants
+   :header-rows: 1
+   :widths: 16 14 24 16 16 14
+
+   * - Constant
+     - Where
+     - Assumption
+     - Margin at 1.0 GHz
+     - Margin at 1.1 GHz
+     - Verdict
+   * - ``marker_time``, W + W/2 core cycles
+     - ``karakul_aligner``, settings
+     - the marker of the earliest lane still counts when the latest lane, at the skew limit, records
+       its own
+     - 15.0 ns (15 cycles), and the word bound W governs with 6 words (8 above period 6)
+     - 0.9 ns (1.0 cycle) at ``MARKER_PERIOD`` 6, 2.8 ns at 5, 3.6 ns at 7 and above
+     - change to W + W/2 + W/8
+   * - ``marker_time``, upper limit
+     - ``karakul_aligner``, settings
+     - a marker of a lane whose clock has stopped expires before another lane locks at the next group
+     - 2.2 ns
+     - 7.5 ns, and 3.9 ns after the change
+     - holds
+   * - ``marker_window`` W (108, or 17 x ``MARKER_PERIOD`` + 4)
+     - ``karakul_aligner``, settings
+     - a lane rewound to its marker stays below the overflow level, counted in words
+     - 10 words
+     - 10 words
+     - holds
+   * - deskew depth 128 and ``OVERFLOW_LEVEL`` 120
+     - ``karakul_lane_reader``
+     - 96 words of skew plus the crossings fit, and a lane flushed at 120 unread words is flushed before
+       its writer reaches 128
+     - 24 words over the skew, flush within 6 core cycles (4.0 words)
+     - 24 words over the skew, flush within 6 core cycles (3.6 words)
+     - holds
+   * - lane read rate, one word a core cycle
+     - ``karakul_lane_reader``
+     - each reader outruns its lane
+     - 0.664 words a cycle
+     - 0.604 words a cycle
+     - holds
+   * - ``search_limit``, ``MARKER_PERIOD`` x 34 + 34 words
+     - ``karakul_aligner``, settings
+     - the dwell is counted in words read
+     - 8.4 ms worst search
+     - 8.4 ms worst search
+     - holds
+   * - analyzer interval, 34 cycles (46 at 12 positions)
+     - ``karakul_chien`` (``SEARCH_CYCLES``)
+     - no stage is slower than the line
+     - 17.2 cycles (5.2)
+     - 22.3 cycles (10.3)
+     - holds
+   * - ``LATENCY_BOUND``, 80 cycles (92 at 12 positions)
+     - ``karakul_analyzer``
+     - 74 cycles (86) of pipeline, with no set waiting in a buffer
+     - 6 cycles
+     - 6 cycles (the bound is 72.7 ns)
+     - holds
+   * - ``START_LEVEL`` 3 and ``POINTER_STAGES`` 3
+     - ``karakul_tx_fifo``
+     - the read side counts tx cycles, and the write side's view of the read pointer and its jitter
+       count core cycles
+     - 3 words (4.5 ns) of wander either way
+     - 3 words either way, and about 0.45 ns more on the upper side
+     - holds
+   * - ``hold_delay``, 4 core cycles
+     - ``karakul_lane_reader``
+     - the lane cycle between echo and zeroed pointer spans at most 2 core edges, and the flag register
+       covers a partial capture
+     - 2 cycles (2.49 ns)
+     - 2 cycles (2.13 ns)
+     - holds
+   * - ``tx_hold_delay``, 2 tx cycles
+     - ``karakul_tx_fifo``
+     - the core cycle between echo and zeroed pointer spans at most one tx edge, plus one edge for a
+       partial capture
+     - 0.51 ns
+     - 0.60 ns
+     - holds
+   * - ``core_hold_delay``, 2 core cycles
+     - ``karakul_tx_fifo``
+     - the tx cycle between echo and zeroed pointer spans at most 2 core edges
+     - 0.49 ns
+     - 0.31 ns
+     - holds, with no edge left for a partial capture at either speed
+   * - underflow toggle, ``POINTER_STAGES`` core flops
+     - ``karakul_tx_fifo``
+     - each toggle level lasts longer than 2 core cycles
+     - 6.0 ns against 2.0 ns
+     - 6.0 ns against 1.8 ns
+     - holds
+
+Marker time
+^^^^^^^^^^^
+
+A verified marker counts for the start while it is at most W words old, and for ``marker_time`` + 1
+core cycles after it is recorded. At 1.0 GHz the time bound of 1.5 W cycles is almost exactly W words of
+lane time. The word bound then governs, and the latest lane may trail the earliest by about W - 4 words,
+because a marker is already about 4 words old when it is recorded. That is 6 words over the skew limit
+at periods up to 6 and 8 words above.
+
+At 1.1 GHz the same count covers only 0.906 W words and the time bound governs. The worst period is 6,
+not the largest one, because W is 106 there while the skew limit is still 96 words (144.6 ns). The
+marker counts for 160 cycles (145.4 ns), which leaves 0.9 ns over the skew limit. The sampling of the
+two write pointers on core edges can take up to one core cycle of that, so no margin is left. A lane that
+misses its partner's marker once misses it in every group, because the skew repeats, and the lanes then
+stay locked without ever starting.
+
+The grade therefore computes ``marker_time`` as W + W/2 + W/8, each term rounded down (175 cycles at
+W = 108, 172 at W = 106, 61 at W = 38). The sum is 8 bits wide and registered as before, and the change
+adds a third term to its adder and no flop. The time bound then covers 0.98 W words, the word bound
+governs again, and the time bound leaves at least 12.7 ns (14 cycles) over the skew limit at every
+``MARKER_PERIOD``.
+
+The time bound also has an upper limit. A lane whose clock stops just after it records a marker keeps
+that marker young in words, and a lane that locks one group later must not pair with it. The shortest time
+between the two records is the marker spacing less the skew limit, which is W + 2 words for periods up to
+6. The new count stays at least 3.9 ns below that at 1.1 GHz. At 1.0 GHz it would pass it by up to
+10.4 ns, so the change belongs to this grade alone.
+
+The grade's copy of the Karakul-FEC interface gives the time bound as W + W/2 + W/8 core cycles. The
+grade's own bench (``make grade-ratio-bench``) runs 96 words of skew at ``MARKER_PERIOD`` 6, 8 and 32,
+with the lanes out of order and at several bit offsets, at 0.909 ns and at 1.0 ns as a control. Without
+the patch it measured 158 to 159 cycles between the earliest and the latest lane's record at 0.909 ns
+against a limit of 160 at period 6, one cycle of margin, and 15 cycles at 1.0 ns. Note that the locked
+testbench's stopped-clock case still ages a marker by 1.5 W + 16 cycles, which is only a few cycles past
+the grade's count.
+
+Reset handshake and FIFO
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+A side of a two-clock structure zeroes its pointer one of its own cycles after it raises its echo, and the
+peer holds a few of its own cycles past the handshake to let the zero through. A pointer that a reset
+throws back is not a Gray step, so one capture edge can take some of its bits old and some new (a partial
+capture), and only the next edge is sure to take the zero.
+
+- The lane reader holds 4 core cycles, against at most 2 core edges in a lane cycle. Its pointer crosses
+  in two stages, one fewer than in the FIFO, so a partial capture takes no cycle of the hold. It would run
+  short only above 2.66 GHz.
+- The tx side of the FIFO holds 2 tx cycles, against at most one tx edge in a core cycle and one for a
+  partial capture. The faster core clock widens this margin.
+- The core side of the FIFO holds 2 core cycles, against at most 2 core edges in a tx cycle, and it
+  would run short above 1.33 GHz. It has no edge left for a partial capture at either speed. The write
+  side uses the read pointer only for its full test, and after a core reset no beat reaches the FIFO
+  until all four lanes have locked again, which takes at least one marker group. We keep the value.
+
+The read side of the transmit FIFO counts tx cycles and does not change. On the write side the view of
+the read pointer (three core flops and the full test) is at most 3.6 ns old instead of 4 ns, and the write
+jitter is one core cycle of 0.909 ns. Both gains add to about 0.45 ns (0.3 beat) on the upper side, which
+is less than a word, so the start level of 3 stays and the wander limits of 3 words (4.5 ns) either way
+are those of the 1.0 GHz tile. ``test=line_rate`` at 0.909 ns runs the same wander steps.

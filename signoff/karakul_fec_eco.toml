@@ -4,6 +4,10 @@
 include = ["signoff/karakul_fec.limits.toml", "signoff/karakul_fec_setup.toml"]
 design = "design.json"
 
+# The block folder of the flow, whose constraints the shared setup names.
+[vars]
+block = "karakul_fec"
+
 [files]
 synth = "../synth/1_synth.v"
 odb = "../karakul_fec/18_eco.odb"

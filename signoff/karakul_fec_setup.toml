@@ -12,11 +12,11 @@ name = "fakeram_256x128"
 # MODES
 [[mode]]
 name = "func"
-sdc = ["flow/karakul_fec/func.sdc"]
+sdc = ["flow/$block/func.sdc"]
 
 [[mode]]
 name = "scan_shift"
-sdc = ["flow/karakul_fec/scan_shift.sdc"]
+sdc = ["flow/$block/scan_shift.sdc"]
 
 # PORT BUDGETS OUTSIDE THEIR OWN MODE
 # Every port is timed in both modes. The chain ports take the configuration budget in func, and the functional

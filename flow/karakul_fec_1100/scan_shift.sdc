@@ -1,0 +1,1 @@
+../karakul_fec/scan_shift.sdc
