@@ -209,3 +209,72 @@ setup and hold from run P26 on (``runs/014_counter_eco.rst``).
      - The interface gives the longest interval without saturation (286,331,152 codewords, 14.660 s).
      - the reference model's self-test (saturation inside an interval, then a clear). No bench case
        reaches it, since a counter cannot be preloaded and the bench would need 286 million codewords.
+
+Speed grade at 1,100 MHz
+------------------------
+
+The 1,100 MHz grade of release 1.4 was reviewed in the same way, against the plan, the grade's limits and
+the signed-off tile's records, floorplan check, clock scripts, bench and RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - The grade must drop into the 1.0 GHz tile's slots, but the floorplan script derives the outline
+       from each synthesis, and the floorplan check allows 52.5% against release 1.2's 52.2%, while SLVT
+       synthesis, sizing and hold buffers all add area (P9's setup repair after the tree added 256 um2).
+     - serious
+     - The outline, macro places and pin shapes are fixed values (``flow/lib/outline.tcl`` and the
+       grade's block files). Closure takes area-neutral means first, and synthesis for the target only
+       within the cell-area ceiling. Every grade run reports utilization at placement.
+     - the floorplan check with utilization on every grade run (run P29: 50.9% at placement), the
+       drop-in check of the grade's abstract against release 1.3's (``make check-dropin`` and its
+       fault case), the die-area goal in the grade's sign-off
+   * - S2
+     - Skew cannot help the paths that set the clock: the key-equation loop is a self-loop through its
+       discrepancy registers, the RAM paths already have at least +278 ps at SS, and the tree stage,
+       clock report and plan refuse late offsets. At 1.0 GHz the tally counters and the loop were nearest
+       the wall.
+     - serious
+     - Offsets stay early and on the RAM clock pins. The closure goes to the tally, the loop and the
+       rate compare. A late offset, if a report calls for one, is specified first in the plan, the tree
+       bounds, the clock report and the offset table.
+     - placed timing at 0.909 ns by unit in the first grade run (run P29: -152.2 ps at placement, 834 of
+       1,200 failing endpoints in the tally, met after the SLVT stage), clock report and offset table on
+       the grade's routed database
+   * - S3
+     - Built from release 1.2's RTL, the grade would refuse a ``COUNTER_CONTROL`` write with an address
+       error, so it would not be a drop-in for release 1.3.
+     - serious
+     - The grade is synthesized from the copy with the counter interval patch, which is locked beside
+       the testbench.
+     - the grade's bench (20 of 20), coverage and mutants at 0.909 ns on the patched copy, equiv and rtl
+       against the patched RTL in the grade's sign-off
+   * - S4
+     - At the 1.657 clock ratio a verified marker stays usable for 97.8 lane words against the 96-word
+       skew tolerance, and no bench run skews a lane past 88 words. The FIFO start level and the reset
+       hold delays also assume the 1.0 GHz ratio.
+     - serious
+     - The plan works out every ratio-dependent constant for the grade. The marker time becomes
+       W + W/2 + W/8 core cycles in the grade's patch (``grade/marker_time.patch``), and the others hold.
+     - the grade's ratio bench at 0.909 ns and 1.0 ns (``make grade-ratio-bench``): 96 words of skew at
+       three marker periods and the line-rate FIFO wander pass. Its FIFO restart case fails at both
+       periods and is listed in ``signoff/pending``.
+   * - S5
+     - A release command for the grade alone would leave no single ``make signoff`` that rebuilds every
+       level, which is how the block is signed off.
+     - serious
+     - ``make signoff`` builds the base, the ECO and the grade in sequence, ``make grade-signoff`` serves
+       the grade alone, and CI adds the grade's design, bench and ratio checks and its constraints.
+     - ``make signoff`` from a clean checkout at the release commit
+   * - S6
+     - The grade's limits kept the 1.0 GHz macro powers, though the core-side macro ports run 10% faster.
+     - minor
+     - The grade's locked limits scale the macro powers by 1.1 (4.4, 6.6 and 2.2 mW).
+     - sign-off ``ir`` on the grade's database

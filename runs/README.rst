@@ -283,6 +283,15 @@ excluded.
      - 0
      - 0
      - base 12,241.6, ECO 12,294.9 (sign-off)
+   * - P29
+     - 61136b5 without ``grade/marker_time.patch``, the 1,100 MHz grade at 0.909 ns
+     - global route
+     - -152.2 at placement, 0.0 at global route (flow, SS)
+     - -73,612 at placement, 0 at global route
+     - +9.3 ps at FF after the hold stage
+     - 0
+     - not routed
+     - 12,241.3 at global route
 
 The RTL is frozen as of commit 9f5ee0f. Runs from P7 on use that RTL, and a later RTL change needs a
 reason from a report, a review finding or a failing test.
@@ -316,3 +325,5 @@ Records:
 - ``014_counter_eco.rst``: the base rebuilt for the counter interval ECO (P19), the edit written from the
   netlists, the ECO trials P20 to P25 with their equivalence results and setup misses, the ECO that met
   timing (P26, P27) with ``placement_1.3.png``, and the release run P28.
+- ``015_speed_grade.rst``: the 1,100 MHz grade, its first run P29 to global route with placed timing by
+  unit, the ratio bench and the marker time patch, and run P30.
