@@ -510,9 +510,10 @@ grade-own-checks: $(GRADE_STAMP)
 # RAM models OR each write into the old word, which would leave stale bits in a log entry written again
 # after a core reset, so the bench reads copies that write the word as it is.
 RATIO_BENCH_DIR = build/grade_ratio
+RATIO_PENDING = signoff/pending
 RATIO_PERIODS = 0.909 1.0
 RATIO_RUNS = test=skew96+marker_period=6 test=skew96+marker_period=8 test=skew96+marker_period=32 \
-  test=fifo_wander test=fifo_restart
+  test=marker_expiry+marker_period=3 test=marker_expiry+marker_period=7 test=fifo_wander test=fifo_restart
 RATIO_RAMS = $(RATIO_BENCH_DIR)/models/fakeram_256x64.v $(RATIO_BENCH_DIR)/models/fakeram_256x128.v
 RATIO_BENCH_FILES = tests/grade_ratio/icg_model.sv tb/models/fakeregfile_128x64.v $(RATIO_RAMS) $(GRADE_RTL) \
   tb/karakul_tb_pkg.sv tb/karakul_line_model.sv tests/grade_ratio/karakul_ratio_tb.sv
@@ -536,7 +537,7 @@ grade-ratio-bench: $(GRADE_STAMP) $(RATIO_BENCH_DIR)/obj/ratio_bench
 	  $(RUN) $(RATIO_BENCH_DIR)/obj/ratio_bench +verilator+seed+1 $$(echo +$$run | sed 's/+/ +/g') \
 	    +period_ns=$$period > $$log 2>&1; \
 	  if grep -q "^BENCH PASS" $$log; then result=PASS; else result=FAIL; fi; \
-	  listed=$$(grep "^grade-ratio-bench $$run " signoff/pending | grep -c -F "$$period ns"); \
+	  listed=$$(grep "^grade-ratio-bench $$run " $(RATIO_PENDING) | grep -c -F "$$period ns"); \
 	  if [ $$result = FAIL ] && [ $$listed -gt 0 ]; then result="FAIL (listed in signoff/pending)"; \
 	  elif [ $$result = FAIL ] || [ $$listed -gt 0 ]; then status=1; fi; \
 	  echo "$$run +period_ns=$$period: $$result"; \

@@ -242,3 +242,51 @@ Status
 ------
 
 On the current RTL all twelve runs pass.
+
+Speed grade bench
+-----------------
+
+The 1,100 MHz grade runs the testbench above at 0.909 ns, from its design file, on the grade's patched
+copy of the RTL. Because that bench skews no lane past 88 words, the grade has a bench of its own,
+``karakul_ratio_tb`` in ``tests/grade_ratio/``, which ``make grade-ratio-bench`` builds with Verilator
+and runs at 0.909 ns and, as a control, at 1.0 ns. It takes the bench's packages and line model as they
+are, and reads the grade's RTL and the kit's RAM models with plain writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+     - Checks
+   * - ``test=skew96``
+     - 96 words between the earliest and the latest lane at ``MARKER_PERIOD`` 6, 8 and 32, lanes in the
+       order 1-3-0-2 at 0, 37, 70 and 96 words with bit offsets, the latest lane reset and aligned again
+       eight times
+     - every start at the marker at which the last lane locked, the aligner's output beat by beat,
+       every transmit word, the counters, the log and ``TX_UNDERFLOW`` and ``TX_OVERFLOW`` at 0
+   * - ``test=marker_expiry``
+     - at ``MARKER_PERIOD`` 3 and 7, the early lanes' clocks stopped once they have recorded a marker,
+       so that the late lane records it a few core cycles under the grade's count, and in a second
+       alignment a few cycles over it, with every marker well inside W words
+     - the start at the late lane's lock marker under the count, and at the next marker group over it
+   * - ``test=fifo_wander``
+     - line rate, ``tx_clk`` at four phases a quarter lane cycle apart, each reached by a core reset, and
+       at each a drift of 3 words late and back and 3 words early and back
+     - every transmit word, ``TX_UNDERFLOW`` and ``TX_OVERFLOW`` at 0 after each start and each drift
+   * - ``test=fifo_restart``
+     - as ``fifo_wander``, with each phase reached by a transmit reset
+     - as ``fifo_wander``
+
+The expiry case was added for a surviving mutant of the grade's mutation run, ``marker_time[5]`` stuck
+at 1 where the lane readers compare their timers. Bit 5 is 1 in the counts of W = 106 and 108, which
+every other run uses. At ``MARKER_PERIOD`` 3 the count is 88, and a copy of the RTL with that mutant
+fails the case at both periods (the marker 93 cycles old still counts) while the real RTL passes. The
+case sits 2 to 3 cycles under and 3 to 4 over the count, so it does not tell ``<`` from ``<=``.
+
+The bench also prints the spread in core cycles between the earliest and the latest lane's record of a
+marker and the FIFO occupancy seen by each side, which the plan's clock ratio section quotes.
+
+``test=fifo_restart`` fails at both periods. After a transmit reset the FIFO restarts at an occupancy
+of 5 to 6, and it underflows once ``tx_clk`` has moved 2.2 to 2.8 ns early, within the 3 words that the
+plan allows. The run is kept and listed in ``signoff/pending``, and the target passes only while that
+row lists it. Given an empty list (``RATIO_PENDING=/dev/null``), the target fails on that run.

@@ -145,6 +145,7 @@ module karakul_ratio_tb;
 
   // RECEIVE LANES
   longint words_driven [LANES] = '{0, 0, 0, 0};
+  longint words_skipped [LANES] = '{0, 0, 0, 0};   // free clock cycles held off by the gate
   longint first_word_taken [LANES];
 
   // Pin p carries its logical lane late by skew_words whole words and bit_offset bits, with zeros ahead
@@ -164,6 +165,12 @@ module karakul_ratio_tb;
     always @(posedge rx_clk[pin]) begin
       rx_data[pin] <= pin_word(pin, words_driven[pin]);
       words_driven[pin] <= words_driven[pin] + 1;
+    end
+
+    always @(posedge rx_free[pin]) begin
+      if (!rx_gate[pin]) begin
+        words_skipped[pin] <= words_skipped[pin] + 1;
+      end
     end
   end
 
@@ -703,6 +710,7 @@ module karakul_ratio_tb;
   int     largest_spread = 0;
   int     largest_timer = 0;
   int     largest_age = 0;
+  bit     measure_margins = 1'b1;  // off where a group is spread past the limit on purpose
 
   function automatic int record_source(int pin);
     return int'(lane_progress(pin) / longint'(BEATS * marker_period)) * marker_period;
@@ -814,7 +822,7 @@ module karakul_ratio_tb;
   end
 
   function automatic void report_margins();
-    if (groups_measured > 0) begin
+    if (measure_margins && groups_measured > 0) begin
       $display("MARGIN marker_cycles %0d: largest record spread %0d cycles (%0.1f ns, %0.2f lane words) against marker_time + 1 = %0d, first lane's timer at most %0d, over %0d marker groups",
                int'(dut.aligner.marker_time) + 1 - largest_spread, largest_spread, largest_spread * core_period,
                largest_spread * core_period / lane_period, int'(dut.aligner.marker_time) + 1, largest_timer,
@@ -935,15 +943,32 @@ module karakul_ratio_tb;
 
   // Lanes leave reset between edges of their own clock, so the first word each one takes is known. They leave
   // it at a fixed time, so that every core period sees the same lane schedule.
-  task automatic release_lanes();
+  task automatic release_lanes(bit [3:0] pins = '1);
     while ($realtime < 300.0) begin
       @(negedge core_clk);
     end
     for (int pin = 0; pin < LANES; pin++) begin
-      @(negedge rx_clk[pin]);
-      rx_rst_n[pin] = 1'b1;
-      first_word_taken[pin] = words_driven[pin] + 1;
+      if (pins[pin]) begin
+        @(negedge rx_clk[pin]);
+        rx_rst_n[pin] = 1'b1;
+        first_word_taken[pin] = words_driven[pin] + 1;
+      end
     end
+  endtask
+
+  // Release a pin in reset so that its search window opens lead words before a marker at its bit offset
+  task automatic release_at_lead(int pin, int lead);
+    longint dwell;
+    longint spacing;
+    longint window_start;
+    dwell = BEATS * marker_period + BEATS;
+    spacing = BEATS * marker_period;
+    do begin
+      @(negedge rx_clk[pin]);
+      window_start = words_driven[pin] + 1 + bit_offset[pin] * dwell;
+    end while (((skew_words[pin] + 2 - window_start) % spacing + spacing) % spacing != lead);
+    rx_rst_n[pin] = 1'b1;
+    first_word_taken[pin] = words_driven[pin] + 1;
   endtask
 
   // With an expected start marker given, a failure names that marker and the record times of its group
@@ -1141,10 +1166,8 @@ module karakul_ratio_tb;
     int earliest;
     int latest;
     int source;
-    longint dwell;
     longint spacing;
     longint target_word;
-    longint window_start;
     int lead;
     int limit_ns;
     earliest = pin_by_delay(1'b0);
@@ -1154,7 +1177,6 @@ module karakul_ratio_tb;
       fail("bench setup does not give 96 words of skew");
     end
     print_marker_groups = 1'b1;
-    dwell = BEATS * marker_period + BEATS;
     spacing = BEATS * marker_period;
 
     // The generators would run on across the relocks, which the line model does not follow, so the
@@ -1179,12 +1201,7 @@ module karakul_ratio_tb;
         rx_rst_n[latest] = 1'b0;
         lead = 20 + (37 * start) % (int'(spacing) - 40);
         repeat (8) @(negedge rx_clk[latest]);
-        do begin
-          @(negedge rx_clk[latest]);
-          window_start = words_driven[latest] + 1 + bit_offset[latest] * dwell;
-        end while (((skew_words[latest] + 2 - window_start) % spacing + spacing) % spacing != lead);
-        rx_rst_n[latest] = 1'b1;
-        first_word_taken[latest] = words_driven[latest] + 1;
+        release_at_lead(latest, lead);
         expected_start = lock_source(latest);
         lock_pin = latest;
       end
@@ -1212,6 +1229,170 @@ module karakul_ratio_tb;
       end else begin
         wait_codewords(4);
       end
+    end
+
+    quiesce();
+    check_counters();
+    check_log();
+  endtask
+
+  // The three early pins lead pin 1 by about the marker time. Their clocks stop once they have recorded the
+  // marker of the test group and run again when pin 1 records it, so their markers stay a few words old and
+  // only the cycle count can expire them. The lag is beyond the specified skew, which is safe only because
+  // the early pins are held across it before they reach the next marker. Each hold can cost the early pins
+  // one word more or less than each other, so pins 0 and 3 trail pin 2 by more than two words.
+  localparam int EXPIRY_LATE_PIN = 1;
+  localparam bit [3:0] EXPIRY_EARLY_PINS = 4'b1101;
+  localparam int EXPIRY_STEP_WORDS = 2;     // lag on either side of the limit
+  localparam int EXPIRY_LEAD = 24;
+
+  int  expiry_window;
+  int  expiry_limit;                        // largest record spread in core cycles that still starts
+  real expiry_lag_ns [2];                   // first record to last, under and over the limit
+
+  // Time at which a pin delivers the word that completes a logical word, less an offset common to all pins
+  function automatic real arrival_ns(int pin);
+    longint words;
+    words = longint'(skew_words[pin]) + ((bit_offset[pin] != 0) ? 1 : 0) + words_skipped[pin];
+    return rx_phase[pin] + lane_period * real'(words);
+  endfunction
+
+  function automatic int earliest_of(bit [3:0] pins);
+    int chosen;
+    chosen = -1;
+    for (int pin = 0; pin < LANES; pin++) begin
+      if (pins[pin] && (chosen < 0 || arrival_ns(pin) < arrival_ns(chosen))) begin
+        chosen = pin;
+      end
+    end
+    return chosen;
+  endfunction
+
+  // Skew of the late pin that puts its words lag_ns behind those of the early pin
+  function automatic int skew_for_lag(int late, int early, real lag_ns);
+    real words;
+    words = (lag_ns + arrival_ns(early) - rx_phase[late]) / lane_period;
+    return int'($floor(words + 0.5)) - ((bit_offset[late] != 0) ? 1 : 0) - int'(words_skipped[late]);
+  endfunction
+
+  task automatic hold_early_pins(int source, int late, int limit_ns);
+    realtime deadline;
+    bit recorded;
+    deadline = $realtime + limit_ns;
+    do begin
+      @(negedge core_clk);
+      recorded = 1'b1;
+      for (int pin = 0; pin < LANES; pin++) begin
+        if (EXPIRY_EARLY_PINS[pin] && !record_cycle.exists(longint'(source) * LANES + pin)) begin
+          recorded = 1'b0;
+        end
+      end
+      if ($realtime > deadline) begin
+        fail($sformatf("the early pins did not record the marker of source %0d within %0d ns", source, limit_ns));
+      end
+    end while (!recorded);
+    rx_run = rx_run & ~EXPIRY_EARLY_PINS;
+
+    while (!record_cycle.exists(longint'(source) * LANES + late)) begin
+      if ($realtime > deadline) begin
+        fail($sformatf("pin %0d did not record the marker of source %0d within %0d ns", late, source, limit_ns));
+      end
+      @(negedge core_clk);
+    end
+    rx_run = '1;
+  endtask
+
+  // A verified marker counts while its marker_timer is at most marker_time in the cycle of the last record,
+  // which allows marker_time + 1 cycles from the first record to the last. The first alignment lags the late
+  // pin just under that and must start at the marker that locks it. The second lags it just over, and the
+  // start must wait for the next group, which all four pins record within a few words.
+  task automatic test_marker_expiry();
+    string side_name [2] = '{"under", "over"};
+    int late;
+    int early;
+    int lock_group;
+    int expected_start;
+    int spread_seen;
+    real spread;
+    longint target_word;
+    int limit_ns;
+    logic [31:0] status;
+    realtime deadline;
+    late = EXPIRY_LATE_PIN;
+    print_marker_groups = 1'b1;
+    measure_margins = 1'b0;
+
+    bring_up('h8, 13);
+    if (int'(dut.aligner.marker_window) != expiry_window || int'(dut.aligner.marker_time) != expiry_limit - 1) begin
+      fail($sformatf("aligner settings are W %0d and marker_time %0d, expected %0d and %0d", dut.aligner.marker_window,
+                     dut.aligner.marker_time, expiry_window, expiry_limit - 1));
+    end
+
+    // Early pins locked before the late pin searches
+    release_lanes(EXPIRY_EARLY_PINS);
+    deadline = $realtime + (6 * BEATS * (marker_period + 1) * lane_period) + 1000.0;
+    do begin
+      if ($realtime > deadline) begin
+        fail($sformatf("early pins not locked, STATUS %08h", status));
+      end
+      repeat (40) @(negedge core_clk);
+      read_register(ADDRESS_STATUS, status);
+    end while ((status[3:0] & EXPIRY_EARLY_PINS) != EXPIRY_EARLY_PINS);
+
+    for (int side = 0; side < 2; side++) begin
+      if (side > 0) begin
+        expect_new_run = 1'b1;
+        @(negedge rx_clk[late]);
+        rx_rst_n[late] = 1'b0;
+        repeat (8) @(negedge rx_clk[late]);
+      end
+
+      // Late pin placed behind the earliest pin and released to lock at a known marker
+      early = earliest_of(EXPIRY_EARLY_PINS);
+      skew_words[late] = skew_for_lag(late, early, expiry_lag_ns[side]);
+      release_at_lead(late, EXPIRY_LEAD);
+      lock_group = lock_source(late);
+      spread = (arrival_ns(late) - arrival_ns(early)) / core_period;
+      if ((side == 0) ? spread > expiry_limit - 2.0 : spread < expiry_limit + 2.0) begin
+        fail($sformatf("bench setup puts the %s record spread at %0.2f cycles against a limit of %0d", side_name[side],
+                       spread, expiry_limit));
+      end
+      expected_start = (side == 0) ? lock_group : lock_group + marker_period;
+      $display("EXPECT %s the limit: pin %0d records the marker of source %0d %0.2f cycles (%0.2f words) after pin %0d, against %0d cycles (marker_time %0d + 1), so the stream starts at source %0d",
+               side_name[side], late, lock_group, spread, spread * core_period / lane_period, early, expiry_limit,
+               expiry_limit - 1, expected_start);
+
+      target_word = longint'(expected_start + 2 * marker_period) * BEATS + skew_words[late] + 40;
+      limit_ns = int'((target_word - words_driven[late]) * lane_period) + 400;
+      hold_early_pins(lock_group, late, limit_ns);
+
+      // The record spread follows the lane delays to within one core edge, plus 0.2 cycles for delays that
+      // the simulator rounds to the picosecond. The word bound must stay open.
+      if (!group_measured.exists(lock_group)) begin
+        fail(group_text(lock_group));
+      end
+      spread_seen = int'(record_cycle[longint'(lock_group) * LANES + late]
+                         - record_cycle[longint'(lock_group) * LANES + early]);
+      if (spread_seen != group_spread[lock_group] || real'(spread_seen) < spread - 1.2
+          || real'(spread_seen) > spread + 1.2) begin
+        fail($sformatf("record spread does not follow the lane delays of %0.2f cycles; %s", spread,
+                       group_text(lock_group)));
+      end
+      if (group_age[lock_group] > expiry_window) begin
+        fail($sformatf("the word bound could decide the %s case; %s", side_name[side], group_text(lock_group)));
+      end
+
+      wait_aligned(limit_ns, expected_start);
+      wait_transmit_running(2000);
+      if (stream_first_source != expected_start) begin
+        fail($sformatf("stream start %s the limit came at source codeword %0d, expected %0d; %s", side_name[side],
+                       stream_first_source, expected_start, group_text(lock_group)));
+      end
+      if (model.run_start[run_number] != stream_first_source) begin
+        fail($sformatf("transmit lanes started at source codeword %0d, the aligned stream at %0d",
+                       model.run_start[run_number], stream_first_source));
+      end
+      wait_codewords(4);
     end
 
     quiesce();
@@ -1260,6 +1441,27 @@ module karakul_ratio_tb;
           fail($sformatf("MARKER_PERIOD %0d does not allow 96 words of skew", marker_period));
         end
       end
+      "marker_expiry": begin
+        marker_period = 3;
+        void'($value$plusargs("marker_period=%d", marker_period));
+        lane_of_pin = '{2, 0, 3, 1};
+        skew_words = '{2, 0, 0, 3};
+        bit_offset = '{3, 1, 1, 0};
+        rx_phase = '{0.871, 0.0, 0.402, 1.297};
+        tx_phase = 0.655;
+        model.error_plan = ERRORS_CORRECTABLE;
+        expiry_window = (marker_period >= 7) ? 108 : 17 * marker_period + 4;
+        expiry_limit = expiry_window + expiry_window / 2 + expiry_window / 8 + 1;
+        expiry_lag_ns[0] = (expiry_limit + 0.5) * core_period - EXPIRY_STEP_WORDS * lane_period;
+        expiry_lag_ns[1] = expiry_lag_ns[0] + 2 * EXPIRY_STEP_WORDS * lane_period;
+        rx_phase[EXPIRY_LATE_PIN] = rx_phase[earliest_of(EXPIRY_EARLY_PINS)] + expiry_lag_ns[0]
+                                    - lane_period * $floor(expiry_lag_ns[0] / lane_period);
+        watchdog_ns = 20000.0 + 80.0 * BEATS * marker_period * lane_period;
+        run_label = $sformatf("marker_expiry at MARKER_PERIOD %0d, core period %0.3f ns", marker_period, core_period);
+        if (marker_period < 2 || marker_period > 4096) begin
+          fail($sformatf("MARKER_PERIOD %0d is outside 2 to 4096", marker_period));
+        end
+      end
       "fifo_wander", "fifo_restart": begin
         marker_period = 4;
         lane_of_pin = '{3, 0, 2, 1};
@@ -1298,6 +1500,14 @@ module karakul_ratio_tb;
     wait (clocks_ready);
     if (test_name == "skew96") begin
       test_skew96();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (clocks_ready);
+    if (test_name == "marker_expiry") begin
+      test_marker_expiry();
       finish_run();
     end
   end
