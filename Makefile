@@ -461,7 +461,9 @@ GRADE_SOURCES = $(GRADE_BUILD)/sources
 GRADE_PATCHES = $(sort $(wildcard grade/*.patch))
 SOURCE_RTL := $(sort $(wildcard rtl/*.sv))
 GRADE_RTL = $(GRADE_SOURCES)/rtl/karakul_pkg.sv $(filter-out %/karakul_pkg.sv,$(patsubst rtl/%,$(GRADE_SOURCES)/rtl/%,$(SOURCE_RTL)))
-GRADE_ARGS = DESIGN=$(GRADE) BUILD_DIR=$(GRADE_BUILD) RTL_FILES="$(GRADE_RTL)" FLOORPLAN_SCRIPT=outline.tcl
+# The views' database and folder are named, since a make started for the base exports its own.
+GRADE_ARGS = DESIGN=$(GRADE) BUILD_DIR=$(GRADE_BUILD) RTL_FILES="$(GRADE_RTL)" FLOORPLAN_SCRIPT=outline.tcl \
+  VIEWS_DB=$(GRADE_BUILD)/18_eco.odb VIEWS_DIR=$(GRADE_BUILD)/views
 GRADE_STAMP = $(GRADE_SOURCES)/patched
 
 $(GRADE_STAMP): eco/counter_interval.patch $(GRADE_PATCHES) $(SOURCE_RTL) $(wildcard tb/*.sv model/*.py model/*/*.py doc/interface.rst)

@@ -246,8 +246,8 @@ the signed-off tile's records, floorplan check, clock scripts, bench and RTL.
        rate compare. A late offset, if a report calls for one, is specified first in the plan, the tree
        bounds, the clock report and the offset table.
      - placed timing at 0.909 ns by unit in the first grade run (run P29: -152.2 ps at placement, 834 of
-       1,200 failing endpoints in the tally, met after the SLVT stage), clock report and offset table on
-       the grade's routed database
+       1,200 failing endpoints in the tally, met at global route), clock report and offset table on the
+       grade's routed database (run P30: insertion 286.9 to 334.4 ps, skew 47.6 ps at SS)
    * - S3
      - Built from release 1.2's RTL, the grade would refuse a ``COUNTER_CONTROL`` write with an address
        error, so it would not be a drop-in for release 1.3.
@@ -264,7 +264,8 @@ the signed-off tile's records, floorplan check, clock scripts, bench and RTL.
      - The plan works out every ratio-dependent constant for the grade. The marker time becomes
        W + W/2 + W/8 core cycles in the grade's patch (``grade/marker_time.patch``), and the others hold.
      - the grade's ratio bench at 0.909 ns and 1.0 ns (``make grade-ratio-bench``): 96 words of skew at
-       three marker periods and the line-rate FIFO wander pass. Its FIFO restart case fails at both
+       three marker periods, the marker expiry case at the grade's count and the line-rate FIFO wander
+       pass. Its FIFO restart case fails at both
        periods and is listed in ``signoff/pending``.
    * - S5
      - A release command for the grade alone would leave no single ``make signoff`` that rebuilds every
@@ -277,4 +278,4 @@ the signed-off tile's records, floorplan check, clock scripts, bench and RTL.
      - The grade's limits kept the 1.0 GHz macro powers, though the core-side macro ports run 10% faster.
      - minor
      - The grade's locked limits scale the macro powers by 1.1 (4.4, 6.6 and 2.2 mW).
-     - sign-off ``ir`` on the grade's database
+     - sign-off ``ir`` on the grade's database (run P30: passed)

@@ -289,3 +289,21 @@ The chains are stitched by placement and regrouped by clock leaf once the tree i
 is not in the RTL. The full order of every chain, from its scan input to its scan output, is written to
 ``reports/scan_order.txt`` of the build by the setup repair stage. Shifting is timed at 100 MHz on every
 clock.
+
+Speed grade at 1,100 MHz
+------------------------
+
+The 1,100 MHz grade (``karakul_fec_1100``) takes the same slots as the 1.0 GHz tile. Its die, pins, pin
+shapes and layers, macro places, power pins and clock entry are those of release 1.3's abstract, which
+``make grade-check-dropin`` compares with the grade's own. The cell keeps the name ``karakul_fec``, so a
+chip uses one grade or the other. The grade's views are built under ``build/karakul_fec_1100`` by ``make
+grade-gds grade-views``, with file names that carry the grade's name (``karakul_fec_1100.lef``,
+``karakul_fec_1100_SS.lib`` and so on).
+
+- ``core_clk`` is timed at 0.909 ns in ``func``. The lane and transmit clocks, the scan shift clock and
+  every port budget are those of the 1.0 GHz tile.
+- Both grades carry ``COUNTER_CONTROL``. The 1.0 GHz tile has it from the ECO of release 1.3, the grade
+  from synthesis of the patched RTL.
+- A verified marker stays usable for W + W/2 + W/8 core cycles in the grade, against 1.5 W in the
+  1.0 GHz tile, so that the 96-word lane skew keeps its margin at the faster core clock.
+- The IR-drop budget of the grade takes the macro powers 10% higher (4.4, 6.6 and 2.2 mW).

@@ -112,8 +112,86 @@ patch moves placement a little, so the stages part from P29's:
      - +9.3 ps (1,171 cells)
      - +9.7 ps (1,179 cells)
 
+From global route on, P30 ran to sign-off. Setup was +0.2 ps at global route, and after detailed routing
+and fill the extracted timing read -4.9 ps at SS (``injector.stage_data[34]_reg``), -8.2 ps of hold at
+FF on 24 endpoints, and 60.7 ps of clock pin slew at TT on three transmit FIFO pins. One round of the
+routed ECO (24 delay cells, 87 cells changed, 3,293 nets routed again) met setup and hold::
+
+   worst func SS setup 6.6 hold 9.2
+   worst func TT setup 138.2 hold 7.1
+   worst func FF setup 205.8 hold 3.0
+   routed ECO: setup and hold met on 18_eco_1 after 1 rounds, 42 clock pins over the slew target, 6 over the limit
+
+``make grade-signoff SIGNOFF_ARGS=--record`` then gave::
+
+   FAIL  clocks       38 of 40 items passed, 986 s
+           fail slew/func/TT: 60.829 ps (at most 60), tx_fifo.entries[0].data[122]_reg/CLK; 3 of 10138 pins over
+           fail slew/scan_shift/TT: 60.829 ps (at most 60), tx_fifo.entries[0].data[122]_reg/CLK; 3 of 10138 pins over
+   SIGNOFF FAIL karakul_fec_1100 (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed, among them ``slack`` (36 of 36), ``ir``, ``drc``, ``lvs``, ``gatesim`` (24 of
+24), ``equiv`` and ``goals``. The three slow pins hang on two copies of transmit FIFO entry gates
+(``tx_fifo.entries[0].entry_gate.gate_copy3`` and ``entries[3].entry_gate.gate_copy1``, ICGx5), whose 15
+and 14 flops spread over 32 x 33 and 27 x 28 um, because the FIFO's flops are placed by bit and not by
+entry. Release 1.2's flow lists clock pin slew in the routed ECO and leaves it to sign-off, and the 1.0 GHz
+tile passed with 58.8 ps. The grade needs a repair of its own for these leaves, which the next run makes.
+
+.. list-table:: P30 against release 1.3's ECO (P28)
+   :header-rows: 1
+
+   * - Figure
+     - P28, 1.0 GHz
+     - P30, 0.909 ns
+   * - setup at SS (sign-off)
+     - +2.0 ps
+     - +6.6 ps
+   * - hold at FF (sign-off)
+     - +1.8 ps
+     - +3.0 ps
+   * - core_clk insertion at SS
+     - 283.6 to 332.7 ps
+     - 286.9 to 334.4 ps
+   * - skew at SS and FF
+     - 49.0 and 39.9 ps
+     - 47.6 and 42.4 ps
+   * - clock pin slew at TT
+     - 58.6 ps
+     - 60.8 ps
+   * - cells (sign-off cell area)
+     - 12,294.9 um2
+     - 12,259.2 um2
+   * - hold buffers, SLVT
+     - 0.96%, 1.07%
+     - 0.99%, 1.19%
+   * - utilization (floorplan check)
+     - 0.523
+     - 0.522
+
+The own checks on P30's database passed: scan shift through all 16 chains, the reset check on the grade's
+RTL, the clock report (skew 47.6 ps at SS), hold-buffer and SLVT shares, the floorplan check and the
+ratio bench, each with its bad input refused. The views of that sign-off run were written from the
+wrong database, since the grade's make took the views' database and folder that the top make exported
+for the base. The grade's make now names them, and the views, their check and the drop-in check were
+made again on P30's database afterwards.
+
 Not run or failing
 ------------------
+
+- P30's sign-off fails ``clocks`` at TT (60.83 ps on 3 pins), listed in ``signoff/pending``.
+- No second clean build of the grade reached sign-off. A fresh clone of commit 39b9269 built the grade
+  to global route with 12 threads on cores 12 to 14 (``make grade-global-route CPUS=12-14``). Its stage
+  digests (``make grade-digests``) equal P30's at every stage from the floorplan to global route, DEF
+  and guides alike (15_global_route: 87,004 cells, DEF ``c470ecb90a31``, guides ``4708b4ff3bc2``).
+  Detailed routing and the stages after it were not repeated.
+- The sign-off run's own checks first read views written from the base's database, and
+  ``check-views`` on the grade's own views then failed to link, since the views named the timing model's
+  cell after the level (``karakul_fec_1100``) while the abstract and netlist name the top module
+  (``karakul_fec``). The timing model now takes the top module's name and the view check takes the
+  abstract's macro as the cell, so the grade's views agree. The views were made again on P30's database.
+
+The routed layout of P30, coloured by unit, is ``placement_p30.png``. The transmit FIFO lies north of the
+injector between the two mask columns, not in the northeast as in the 1.0 GHz tile, which is why its
+entry gates drive widely spread leaves.
 
 - The FIFO restart case of the ratio bench fails at 0.909 ns and at 1.0 ns alike. After a transmit
   reset the FIFO restarts at an occupancy of 5 to 6, and it underflows once ``tx_clk`` has moved 2.2 to

@@ -292,6 +292,15 @@ excluded.
      - 0
      - not routed
      - 12,241.3 at global route
+   * - P30
+     - 39b9269, the grade with its marker time patch
+     - routed, signed (FAIL: ``clocks``, slew at TT)
+     - +6.6 (sign-off, SS)
+     - 0
+     - +3.0 ps at FF
+     - 0
+     - 0 router violations, sign-off ``drc`` passed
+     - 12,259.2 (sign-off ``cell_area_um2``)
 
 The RTL is frozen as of commit 9f5ee0f. Runs from P7 on use that RTL, and a later RTL change needs a
 reason from a report, a review finding or a failing test.
@@ -326,4 +335,4 @@ Records:
   netlists, the ECO trials P20 to P25 with their equivalence results and setup misses, the ECO that met
   timing (P26, P27) with ``placement_1.3.png``, and the release run P28.
 - ``015_speed_grade.rst``: the 1,100 MHz grade, its first run P29 to global route with placed timing by
-  unit, the ratio bench and the marker time patch, and run P30.
+  unit, the ratio bench and the marker time patch, and run P30 to sign-off with ``placement_p30.png``.

@@ -212,15 +212,15 @@ def table_value(group, load):
     return values[lower] + share * (values[upper] - values[lower])
 
 
-def model_pins(path, corner, design):
+def model_pins(path, corner, design, cell):
     library = [group for group in read_liberty(path).children if group.kind == "library"]
     if len(library) != 1:
         cannot_run(f"{path} holds no single library")
     if library[0].name != f"{design}_{corner}":
         failures.append(f"{corner} model is named {library[0].name}")
-    cells = [group for group in library[0].children if group.kind == "cell" and group.name == design]
+    cells = [group for group in library[0].children if group.kind == "cell" and group.name == cell]
     if len(cells) != 1:
-        cannot_run(f"{path} holds no cell {design}")
+        cannot_run(f"{path} holds no cell {cell}, the abstract's macro")
     pins = {}
     groups = list(cells[0].children)
     while groups:
@@ -359,7 +359,12 @@ def main():
     layout = session("layout", views_dir, database, {})
     database_pins = check_lef(view_path(views_dir, f"{design}.lef"), layout)
 
-    models = {corner: model_pins(view_path(views_dir, f"{design}_{corner}.lib"), corner, design)
+    # The cell is the abstract's macro, which is the top module's name in every grade.
+    with open(view_path(views_dir, f"{design}.lef")) as handle:
+        macro = re.search(r"^MACRO (\S+)", handle.read(), re.M)
+    if macro is None:
+        cannot_run(f"{design}.lef holds no macro")
+    models = {corner: model_pins(view_path(views_dir, f"{design}_{corner}.lib"), corner, design, macro.group(1))
               for corner in CORNERS}
     for corner, model in models.items():
         for name in sorted(set(database_pins) - set(model)):

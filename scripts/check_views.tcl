@@ -102,7 +102,7 @@ if {$step eq "timing"} {
 if {$step eq "constraints"} {
   read_corner_libraries $::env(CHECK_VIEWS_CORNER)
   read_verilog $views_dir/$design.v
-  link_design $design
+  link_design $design_top
 
   sta::redirect_string_begin
   read_sdc $::env(CHECK_VIEWS_CONSTRAINTS)

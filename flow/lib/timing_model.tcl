@@ -22,4 +22,4 @@ set_propagated_clock [all_clocks]
 # TIMING MODEL
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design_top $views_dir/${design}_$corner.lib
