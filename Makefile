@@ -441,14 +441,6 @@ ci:
 	$(MAKE) early check-floorplan test-check-floorplan CHECKED=$(PLACED)
 	$(MAKE) grade-ci
 
-# The grade's design and bench checks, its ratio bench, and its constraints by --early on its netlist.
-.PHONY: grade-ci
-grade-ci: $(GRADE_STAMP)
-	$(RUN) signoff run signoff/$(GRADE).toml -j $(THREADS) --only lock,design,bench
-	$(MAKE) grade-ratio-bench
-	$(MAKE) synth $(GRADE_ARGS)
-	$(RUN) signoff run signoff/$(GRADE).toml -j $(THREADS) --early $(GRADE_BUILD)/1_synth.v
-
 # SPEED GRADE
 # The 1,100 MHz grade (karakul_fec_1100) is release 1.3's function in the 1.0 GHz tile's outline. Its sources
 # are a copy with the counter interval patch and then the grade's own patches (grade/*.patch), and it runs
@@ -504,6 +496,14 @@ grade-own-checks: $(GRADE_STAMP)
 	$(MAKE) -k -j $(POST_JOBS) --output-sync=target $(GRADE_CHECKS) $(GRADE_CHECK_ARGS) || status=1; \
 	$(MAKE) grade-ratio-bench || status=1; \
 	exit $$status
+
+# The grade's design and bench checks, its ratio bench, and its constraints by --early on its netlist.
+.PHONY: grade-ci
+grade-ci: $(GRADE_STAMP)
+	$(RUN) signoff run signoff/$(GRADE).toml -j $(THREADS) --only lock,design,bench
+	$(MAKE) grade-ratio-bench
+	$(MAKE) synth $(GRADE_ARGS)
+	$(RUN) signoff run signoff/$(GRADE).toml -j $(THREADS) --early $(GRADE_BUILD)/1_synth.v
 
 # GRADE RATIO BENCH
 # The grade's own bench runs the 96-word lane skew and the transmit FIFO's wander on the grade's RTL at its
