@@ -42,10 +42,8 @@ $(BUILD_DIR)/1_synth_units.txt: $(RTL_FILES) $(FLOW_DIR)/lib/synth.tcl $(SETUP) 
 	cat $@
 
 # PLACEMENT STAGES
-# Each stage reads the database of the one before and writes its own. The floorplan derives the outline
-# from synthesis, or takes a fixed one (outline.tcl) for a tile that must drop into another's slots.
-FLOORPLAN_SCRIPT ?= floorplan.tcl
-$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(FLOW_DIR)/lib/$(FLOORPLAN_SCRIPT)
+# Each stage reads the database of the one before and writes its own.
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(FLOW_DIR)/lib/outline.tcl
 $(BUILD_DIR)/3_scan_swap.odb: $(BUILD_DIR)/2_floorplan.odb $(FLOW_DIR)/lib/scan_swap.tcl
 $(BUILD_DIR)/4_grid.odb: $(BUILD_DIR)/3_scan_swap.odb $(FLOW_DIR)/lib/grid.tcl
 $(BUILD_DIR)/5_taps.odb: $(BUILD_DIR)/4_grid.odb $(FLOW_DIR)/lib/taps.tcl
@@ -170,7 +168,7 @@ test-check-views: $(VIEWS_LAYOUT) $(VIEWS_MODELS) $(VIEWS_CONSTRAINTS)
 	grep "FAIL func.sdc leaves .* endpoints unconstrained" $(SPOILED_VIEWS).txt
 
 # DROP-IN CHECK
-# A grade's abstract against the released abstract whose slots it takes: size, pins, pin shapes and layers.
+# The tile's abstract against release 1.3's, whose slots on the chip it takes: size, pins, pin shapes and layers.
 DROPIN_RELEASE ?= releases/1.3/views/karakul_fec.lef
 .PHONY: check-dropin test-check-dropin
 check-dropin: $(VIEWS_DIR)/$(DESIGN).lef
@@ -334,104 +332,6 @@ scan-check-fault: $(SCAN_DB) $(SCAN_CELLS)
 model-test:
 	python3 model/test_model.py
 
-# COUNTER INTERVAL ECO
-# The counter interval of release 1.3 is an ECO of release 1.2's layout. Its RTL, model, interface and
-# testbench change is a patch applied to a copy of the sources, so that the frozen sources keep rebuilding
-# the released layout. The copy's testbench, coverage, mutants, model and reset checks run on the patch.
-ECO_SOURCES = build/eco/sources
-.PHONY: eco-sources eco-check
-eco-sources:
-	rm -rf $(ECO_SOURCES)
-	mkdir -p $(ECO_SOURCES)
-	cp -r Makefile design.json rtl tb model tests signoff flow scripts doc eco releases runs $(ECO_SOURCES)
-	patch -p1 -s -d $(ECO_SOURCES) < eco/counter_interval.patch
-
-eco-check: eco-sources
-	cd $(ECO_SOURCES) && $(RUN) signoff run signoff/$(DESIGN).toml -j $(THREADS) --only bench,coverage,mutants \
-	  --out $(CURDIR)/build/eco/signoff
-	$(MAKE) -C $(ECO_SOURCES) model-test reset-check reset-check-fault CPUS=$(CPUS) THREADS=$(THREADS)
-
-# The ECO stage edits the base's routed database. Its netlist and the synthesized patched RTL give the edit,
-# which is written as a Tcl script of added, reconnected and removed cells (scripts/counter_eco_edit.py). The
-# stage places the new cells in free sites, hangs the new flops on the tree and the chains, and the rounds of
-# eco/counter_eco.sh route, time and repair until setup and hold are met. The ECO's database takes the name
-# of the routed database in a build folder of its own, so that the GDS, views and checks read it unchanged.
-ECO_SYNTH_DIR = build/eco/synth
-ECO_BUILD = build/eco/$(DESIGN)
-ECO_SCRIPTS = eco
-ECO_BASE_CHECK ?= release-base-check
-export ECO_SCRIPTS
-
-$(ECO_SYNTH_DIR)/1_synth.v: eco/counter_interval.patch $(RTL_FILES) $(FLOW_DIR)/lib/synth.tcl $(BLOCK_FILES)
-	$(MAKE) eco-sources
-	$(MAKE) -C $(ECO_SOURCES) synth BUILD_DIR=$(CURDIR)/$(ECO_SYNTH_DIR) CPUS=$(CPUS) THREADS=$(THREADS)
-
-$(ECO_BUILD)/19_counter_base.odb: $(BUILD_DIR)/18_eco.odb
-	$(if $(ECO_BASE_CHECK),$(MAKE) $(ECO_BASE_CHECK))
-	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	cp $(BUILD_DIR)/reports/scan_chains.txt $(ECO_BUILD)/reports/19_counter_base_chains.txt
-	cp $< $@
-
-$(ECO_BUILD)/19_counter_base.v: $(ECO_BUILD)/19_counter_base.odb eco/base_netlist.tcl
-	ECO_BASE_DB=$< ECO_BASE_NETLIST=$@ $(OPENROAD) -log $(ECO_BUILD)/logs/19_counter_base_netlist.log \
-	  eco/base_netlist.tcl
-
-$(ECO_BUILD)/counter_edit.tcl: $(ECO_BUILD)/19_counter_base.v $(ECO_SYNTH_DIR)/1_synth.v scripts/counter_eco_edit.py
-	$(RUN) python3 scripts/counter_eco_edit.py $(ECO_BUILD)/19_counter_base.v $(ECO_SYNTH_DIR)/1_synth.v $@ \
-	  $(ECO_BUILD)/reports/counter_edit.txt
-
-$(ECO_BUILD)/20_counter_edit.odb: $(ECO_BUILD)/counter_edit.tcl eco/counter_edit.tcl eco/counter_common.tcl
-	BUILD_DIR=$(ECO_BUILD) ECO_EDIT=$< ECO_BASE_CHAINS=$(ECO_BUILD)/reports/19_counter_base_chains.txt \
-	  $(OPENROAD) -log $(ECO_BUILD)/logs/20_counter_edit.log eco/counter_edit.tcl
-
-$(ECO_BUILD)/18_eco.odb: $(ECO_BUILD)/20_counter_edit.odb eco/counter_eco.sh eco/counter_route.tcl eco/counter_fix.tcl
-	rm -f $(ECO_BUILD)/21_counter_fix_*.odb
-	BUILD_DIR=$(ECO_BUILD) OPENROAD="$(OPENROAD)" sh eco/counter_eco.sh
-
-.PHONY: counter-eco eco-signoff eco-own-checks
-counter-eco: $(ECO_BUILD)/18_eco.odb
-
-# The ECO's sign-off runs from the patched copy, and the project's own checks read the ECO's build folder,
-# apart from the reset check, which reads the patched RTL. With --record the copy's figures come back.
-# In the ECO's build folder the routed database is the ECO stage's, which the base's stage rules must not
-# rebuild, so the sub-makes take it as it stands (-o). The views' folder and database are named as well,
-# since a make that the base's sign-off started has exported the base's.
-ECO_CHECKS = $(filter-out reset-check reset-check-fault,$(SIGNOFF_CHECKS))
-ECO_SIGNOFF_OUT = build/signoff/$(DESIGN)_eco
-ECO_BUILD_ARGS = BUILD_DIR=$(ECO_BUILD) VIEWS_DB=$(ECO_BUILD)/18_eco.odb VIEWS_DIR=$(ECO_BUILD)/views -o $(ECO_BUILD)/18_eco.odb
-eco-signoff:
-	$(MAKE) $(ECO_BUILD)/18_eco.odb
-	$(MAKE) -j $(POST_JOBS) gds views final-reports $(ECO_BUILD_ARGS)
-	$(MAKE) eco-sources
-	status=0; \
-	$(MAKE) eco-own-checks > $(ECO_BUILD)/logs/own_checks.log 2>&1 & checks=$$!; \
-	(cd $(ECO_SOURCES) && $(RUN) signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) \
-	  --out $(CURDIR)/$(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS)) || status=1; \
-	wait $$checks || status=1; \
-	cat $(ECO_BUILD)/logs/own_checks.log; \
-	$(if $(findstring --record,$(SIGNOFF_ARGS)),cp $(ECO_SOURCES)/runs/signoff.csv runs/signoff.csv;) \
-	exit $$status
-
-eco-own-checks:
-	$(MAKE) -k -j $(POST_JOBS) --output-sync=target $(ECO_CHECKS) $(ECO_BUILD_ARGS) SCAN_CHECK_DIR=build/eco/scan_check \
-	  SCAN_DB=$(ECO_BUILD)/18_eco.odb CHECKED=$(ECO_BUILD)/18_eco.odb ROUTED=$(ECO_BUILD)/18_eco.odb
-	$(MAKE) -C $(ECO_SOURCES) reset-check reset-check-fault CPUS=$(CPUS) THREADS=$(THREADS)
-
-# RELEASE BASE
-# The ECO edits only a base that signed off with the recorded figures of its release.
-RELEASE_BASE = 1.2
-SIGNOFF_REPORT = build/signoff/$(DESIGN)/report.json
-.PHONY: release-base-check test-release-base-check
-release-base-check:
-	python3 scripts/release_figures.py check $(SIGNOFF_REPORT) releases/$(RELEASE_BASE)/figures.csv
-
-test-release-base-check:
-	mkdir -p build/eco
-	python3 tests/cases/spoiled_report.py $(SIGNOFF_REPORT) build/eco/spoiled_report.json
-	python3 scripts/release_figures.py check build/eco/spoiled_report.json releases/$(RELEASE_BASE)/figures.csv \
-	  > build/eco/spoiled_report.txt; test $$? -eq 1
-	grep "FAIL hold_slack_ns" build/eco/spoiled_report.txt
-
 # CONTINUOUS INTEGRATION
 # CI places the tile, stitches the chains and legalizes, then holds that database to the constraints and the
 # floorplan. Global placement alone leaves cells in the macro keep-outs, which the floorplan check refuses.
@@ -439,86 +339,22 @@ ci:
 	$(RUN) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage
 	$(MAKE) model-test reset-check reset-check-fault
 	$(MAKE) early check-floorplan test-check-floorplan CHECKED=$(PLACED)
-	$(MAKE) grade-ci
+	$(MAKE) ratio-bench
 
-# SPEED GRADE
-# The 1,100 MHz grade (karakul_fec_1100) is release 1.3's function in the 1.0 GHz tile's outline. Its sources
-# are a copy with the counter interval patch and then the grade's own patches (grade/*.patch), and it runs
-# the same flow with the block settings and constraints of flow/karakul_fec_1100. The 1.0 GHz sources and
-# scripts are not touched, so the base and ECO keep rebuilding their releases. A target grade-X makes X for
-# the grade, such as grade-place or grade-route.
-GRADE = karakul_fec_1100
-GRADE_BUILD = build/$(GRADE)
-GRADE_SOURCES = $(GRADE_BUILD)/sources
-GRADE_PATCHES = $(sort $(wildcard grade/*.patch))
-SOURCE_RTL := $(sort $(wildcard rtl/*.sv))
-GRADE_RTL = $(GRADE_SOURCES)/rtl/karakul_pkg.sv $(filter-out %/karakul_pkg.sv,$(patsubst rtl/%,$(GRADE_SOURCES)/rtl/%,$(SOURCE_RTL)))
-# The views' database and folder are named, since a make started for the base exports its own.
-GRADE_ARGS = DESIGN=$(GRADE) BUILD_DIR=$(GRADE_BUILD) RTL_FILES="$(GRADE_RTL)" FLOORPLAN_SCRIPT=outline.tcl \
-  VIEWS_DB=$(GRADE_BUILD)/18_eco.odb VIEWS_DIR=$(GRADE_BUILD)/views
-GRADE_STAMP = $(GRADE_SOURCES)/patched
-
-$(GRADE_STAMP): eco/counter_interval.patch $(GRADE_PATCHES) $(SOURCE_RTL) $(wildcard tb/*.sv model/*.py model/*/*.py doc/interface.rst)
-	rm -rf $(GRADE_SOURCES)
-	mkdir -p $(GRADE_SOURCES)
-	cp -r rtl tb model doc $(GRADE_SOURCES)
-	patch -p1 -s -d $(GRADE_SOURCES) < eco/counter_interval.patch
-	for grade_patch in $(GRADE_PATCHES); do patch -p1 -s -d $(GRADE_SOURCES) < $$grade_patch || exit 1; done
-	touch $@
-
-$(GRADE_RTL): $(GRADE_STAMP)
-
-.PHONY: grade-sources grade-signoff grade-own-checks
-grade-sources: $(GRADE_STAMP)
-
-grade-%: $(GRADE_STAMP)
-	$(MAKE) $* $(GRADE_ARGS)
-
-# The grade's sign-off, as for the base: the layout to its routed ECO, then the GDS, views and final reports,
-# then the sign-off command beside the own checks, which take the grade's build folder and patched RTL and
-# add the drop-in check and the ratio bench.
-GRADE_CHECKS = $(SIGNOFF_CHECKS) check-dropin test-check-dropin
-GRADE_CHECK_ARGS = $(GRADE_ARGS) SCAN_CHECK_DIR=$(GRADE_BUILD)/scan_check RESET_CHECK_DIR=$(GRADE_BUILD)/reset_check \
-  RESET_RTL_DIR=$(GRADE_SOURCES)/rtl SCAN_DB=$(GRADE_BUILD)/18_eco.odb CHECKED=$(GRADE_BUILD)/18_eco.odb \
-  ROUTED=$(GRADE_BUILD)/18_eco.odb
-grade-signoff: $(GRADE_STAMP)
-	$(MAKE) route $(GRADE_ARGS)
-	$(MAKE) -j $(POST_JOBS) gds views final-reports $(GRADE_ARGS)
-	status=0; \
-	$(MAKE) grade-own-checks > $(GRADE_BUILD)/logs/own_checks.log 2>&1 & checks=$$!; \
-	$(RUN) signoff run signoff/$(GRADE).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	wait $$checks || status=1; \
-	cat $(GRADE_BUILD)/logs/own_checks.log; \
-	exit $$status
-
-grade-own-checks: $(GRADE_STAMP)
-	status=0; \
-	$(MAKE) -k -j $(POST_JOBS) --output-sync=target $(GRADE_CHECKS) $(GRADE_CHECK_ARGS) || status=1; \
-	$(MAKE) grade-ratio-bench || status=1; \
-	exit $$status
-
-# The grade's design and bench checks, its ratio bench, and its constraints by --early on its netlist.
-.PHONY: grade-ci
-grade-ci: $(GRADE_STAMP)
-	$(RUN) signoff run signoff/$(GRADE).toml -j $(THREADS) --only lock,design,bench
-	$(MAKE) grade-ratio-bench
-	$(MAKE) synth $(GRADE_ARGS)
-	$(RUN) signoff run signoff/$(GRADE).toml -j $(THREADS) --early $(GRADE_BUILD)/1_synth.v
-
-# GRADE RATIO BENCH
-# The grade's own bench runs the 96-word lane skew and the transmit FIFO's wander on the grade's RTL at its
-# core period, and at 1.0 ns as a control. A failing run passes the target only while signoff/pending lists
-# it under grade-ratio-bench, and a listed run that passes fails it, so that the row is removed. The kit's
-# RAM models OR each write into the old word, which would leave stale bits in a log entry written again
-# after a core reset, so the bench reads copies that write the word as it is.
-RATIO_BENCH_DIR = build/grade_ratio
+# RATIO BENCH
+# A bench of its own runs the 96-word lane skew, the marker age limit and the transmit FIFO's wander and
+# restart at the core period against the lane and transmit clocks. A failing run passes the target only while
+# signoff/pending lists it under ratio-bench, and a listed run that passes fails it, so that the row is
+# removed. The kit's RAM models OR each write into the old word, which would leave stale bits in a log entry
+# written again after a core reset, so the bench reads copies that write the word as it is.
+RATIO_BENCH_DIR = build/ratio_bench
 RATIO_PENDING = signoff/pending
-RATIO_PERIODS = 0.909 1.0
+RATIO_PERIOD = 1.0
 RATIO_RUNS = test=skew96+marker_period=6 test=skew96+marker_period=8 test=skew96+marker_period=32 \
   test=marker_expiry+marker_period=3 test=marker_expiry+marker_period=7 test=fifo_wander test=fifo_restart
 RATIO_RAMS = $(RATIO_BENCH_DIR)/models/fakeram_256x64.v $(RATIO_BENCH_DIR)/models/fakeram_256x128.v
-RATIO_BENCH_FILES = tests/grade_ratio/icg_model.sv tb/models/fakeregfile_128x64.v $(RATIO_RAMS) $(GRADE_RTL) \
-  tb/karakul_tb_pkg.sv tb/karakul_line_model.sv tests/grade_ratio/karakul_ratio_tb.sv
+RATIO_BENCH_FILES = tests/ratio/icg_model.sv tb/models/fakeregfile_128x64.v $(RATIO_RAMS) $(RTL_FILES) \
+  tb/karakul_tb_pkg.sv tb/karakul_line_model.sv tests/ratio/karakul_ratio_tb.sv
 VERILATOR_BENCH = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN --x-initial unique --x-assign unique
 
@@ -531,19 +367,19 @@ $(RATIO_BENCH_DIR)/obj/ratio_bench: $(RATIO_BENCH_FILES)
 	$(RUN) $(VERILATOR_BENCH) -j $(THREADS) --Mdir $(RATIO_BENCH_DIR)/obj --top-module karakul_ratio_tb -o ratio_bench \
 	  $(RATIO_BENCH_FILES) > $(RATIO_BENCH_DIR)/build.log 2>&1 || (cat $(RATIO_BENCH_DIR)/build.log && false)
 
-.PHONY: grade-ratio-bench
-grade-ratio-bench: $(GRADE_STAMP) $(RATIO_BENCH_DIR)/obj/ratio_bench
+.PHONY: ratio-bench
+ratio-bench: $(RATIO_BENCH_DIR)/obj/ratio_bench
 	status=0; \
-	for period in $(RATIO_PERIODS); do for run in $(RATIO_RUNS); do \
-	  log=$(RATIO_BENCH_DIR)/$$(echo $$run | tr '=+' '__')_$$period.log; \
+	for run in $(RATIO_RUNS); do \
+	  log=$(RATIO_BENCH_DIR)/$$(echo $$run | tr '=+' '__').log; \
 	  $(RUN) $(RATIO_BENCH_DIR)/obj/ratio_bench +verilator+seed+1 $$(echo +$$run | sed 's/+/ +/g') \
-	    +period_ns=$$period > $$log 2>&1; \
+	    +period_ns=$(RATIO_PERIOD) > $$log 2>&1; \
 	  if grep -q "^BENCH PASS" $$log; then result=PASS; else result=FAIL; fi; \
-	  listed=$$(grep "^grade-ratio-bench $$run " $(RATIO_PENDING) | grep -c -F "$$period ns"); \
+	  listed=$$(grep -c "^ratio-bench $$run " $(RATIO_PENDING)); \
 	  if [ $$result = FAIL ] && [ $$listed -gt 0 ]; then result="FAIL (listed in signoff/pending)"; \
 	  elif [ $$result = FAIL ] || [ $$listed -gt 0 ]; then status=1; fi; \
-	  echo "$$run +period_ns=$$period: $$result"; \
-	done; done; \
+	  echo "$$run: $$result"; \
+	done; \
 	exit $$status
 
 # SIGN-OFF
@@ -552,15 +388,12 @@ grade-ratio-bench: $(GRADE_STAMP) $(RATIO_BENCH_DIR)/obj/ratio_bench
 # the other. The GDS, views and final reports after them are independent timing sessions of 4 to 6 GB each,
 # and run POST_JOBS at a time. The own checks run beside the sign-off command, POST_JOBS at a time, with
 # their output in a log that is printed after the command's. Every check runs even after one has failed, and
-# the target fails if any did. SIGNOFF_ARGS=--record renews runs/signoff.csv from the run. The counter
-# interval ECO of release 1.3 then runs on that base, with its own sign-off and checks (eco-signoff), and
-# last the 1,100 MHz grade (grade-signoff). The levels run one after the other, because each detailed route
-# takes about 33 GB.
+# the target fails if any did. SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
 POST_JOBS = 4
 SIGNOFF_CHECKS = scan-check scan-check-fault reset-check reset-check-fault clock-report test-clock-report \
   hold-buffer-share test-hold-buffer-share slvt-share test-slvt-share check-floorplan test-check-floorplan \
-  check-views test-check-views
+  check-views test-check-views check-dropin test-check-dropin ratio-bench
 OWN_CHECKS_LOG = $(BUILD_DIR)/logs/own_checks.log
 .PHONY: signoff own-checks
 signoff:
@@ -571,8 +404,6 @@ signoff:
 	$(RUN) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	wait $$checks || status=1; \
 	cat $(OWN_CHECKS_LOG); \
-	$(MAKE) eco-signoff || status=1; \
-	$(MAKE) grade-signoff || status=1; \
 	exit $$status
 
 # Each check is a target of its own, so that one that fails is named and the others still run.

@@ -380,6 +380,11 @@ a to a+N-1, and every word of that range must exist and allow the access.
      - RO
      - 0
      - 8:0 entries written, 0 to 256
+   * - 0x0009
+     - ``COUNTER_CONTROL``
+     - RW
+     - 0
+     - 0 ``HOLD``; writing 1 to bit 8 (``CLEAR``) sets the 27 statistics counters to 0, bit 8 reads 0
    * - 0x0010
      - ``TOTAL_CW``
      - RC
@@ -449,12 +454,56 @@ them written, in address order, and no response is sent. ``LOG`` word 0x2000 + 8
 request reads exactly one whole entry (an address that is a multiple of 8, and 8 words). Mask and log
 contents survive a core reset, and entries at or beyond ``LOG_COUNT`` read as whatever the RAM holds.
 
+Counter interval
+----------------
+
+The 27 statistics counters are the registers from ``TOTAL_CW`` to ``TX_OVERFLOW`` (0x0010 to 0x001A) and
+``HISTOGRAM0`` to ``HISTOGRAM15``. Reading them takes several requests, and a codeword that finishes between
+two of them lands in some counters and not in others. ``COUNTER_CONTROL`` starts and stops all of them in one
+cycle. An interval is normally taken as follows:
+
+- Write 0x00000100. Every counter is set to 0 and counting starts.
+- At the end of the interval, write 0x00000001. From then on no counter changes.
+- Read the counters, in any order and any number of requests. Each read leaves its counter at 0.
+- Write 0x00000000 to start the next interval, or 0x00000100 if some counters were not read.
+
+A write of ``COUNTER_CONTROL`` takes effect in the cycle after the write, as a ``CONTROL`` write does. That
+is the cycle before ``cfg_out_valid`` rises with the header of the write's response. ``HOLD`` keeps the
+written bit 0 from that cycle until the next write of ``COUNTER_CONTROL`` or a core reset, so a write that
+clears also sets or releases ``HOLD``. ``CLEAR`` acts in that one cycle and leaves no state. A write of
+``COUNTER_CONTROL`` changes no other register. It can only be written alone, because ``LOG_COUNT`` below it is
+read-only and 0x000A does not exist, but it can be read together with the registers below it (0x0008 to
+0x0009, for example).
+
+In every cycle in which ``HOLD`` is 1, no statistics counter takes an increment, and the events of that cycle
+are never counted. An interval that starts with a clear and ends with a write that sets ``HOLD`` therefore
+counts the events of every cycle from the cycle of the clear to the last cycle before ``HOLD`` takes effect.
+Every counter of one codeword is updated in the same cycle, so a codeword is counted in all of its counters or
+in none. The same holds for each ``SKIPPED_CW``, ``TX_UNDERFLOW`` and ``TX_OVERFLOW`` event. That cycle comes
+at most 80 cycles after the last symbol of the codeword reaches the analyzer. A change of ``HOLD`` that takes
+effect in cycle c therefore applies the old value to every codeword whose last symbol arrived before cycle
+c - 80, and the new value to every codeword whose last symbol arrives in cycle c or later. The outcome of a clear,
+a read and an increment in the same cycle is given under Requests that meet.
+
+Only the statistics counters are affected. The event log, ``LOG_COUNT``, the injector and the transmit
+lanes run on as before, so codewords that are not counted while ``HOLD`` is 1 are still logged. Resets of
+the receive lanes and of the transmit side leave ``HOLD`` and the counters as they are.
+
+``HOLD`` does not stop a counter from saturating within an interval. ``CORRECTED_SYMBOLS`` and each
+``LANE_ERRORS`` counter can take 15 in one codeword, and every other counter at most 1. At the line rate of
+one codeword per 51.2 ns (5440 bits at 106.25 Gb/s), an interval of up to 286,331,152 codewords
+(14.660 s) leaves every counter below 0xFFFFFFFF. The next codeword with 15 corrected symbols can take
+``CORRECTED_SYMBOLS`` to 0xFFFFFFFF, while ``TOTAL_CW`` needs 4,294,967,295 codewords (219.9 s). A counter
+that reads 0xFFFFFFFF may have stopped, and its value is then a lower bound.
+
 Requests that meet
 ------------------
 
 - A counter read in the same cycle as an increment of that counter returns the value before the increment,
   and the counter then holds the increment alone, so no event is lost. A request for several counters
-  reads them in address order in consecutive cycles.
+  reads them in address order in consecutive cycles. The table below gives every case with ``HOLD`` and
+  ``CLEAR``. A clear never meets a read, because it acts in the cycle after its write and the block serves
+  one request at a time.
 - A mask request, or a write to ``REPLAY``, while a replay is running gets BUSY and changes nothing. A
   mask request while a replay is armed gets BUSY too. Writing 1 to ``REPLAY`` while armed, or 0 while not
   armed, has no effect. A disarm that meets the start beat of the replay in the same cycle wins, and the
@@ -467,6 +516,45 @@ Requests that meet
   new values. The beat in that cycle uses the old ones.
 - A ``MARKER_PERIOD`` write applies to the next marker that each lane expects, so changing it while aligned
   costs the lock.
+
+.. list-table:: Statistics counter in one cycle (value before the cycle v, increment of the cycle i)
+   :header-rows: 1
+
+   * - ``HOLD``
+     - Clear
+     - Read
+     - Read returns
+     - Counter after the cycle
+   * - 0
+     - no
+     - no
+     -
+     - v + i, stopping at 0xFFFFFFFF
+   * - 0
+     - no
+     - yes
+     - v
+     - i
+   * - 0
+     - yes
+     - no
+     -
+     - i
+   * - 1
+     - no
+     - no
+     -
+     - v
+   * - 1
+     - no
+     - yes
+     - v
+     - 0
+   * - 1
+     - yes
+     - no
+     -
+     - 0
 
 Resets
 ------
@@ -485,7 +573,8 @@ lane until the handshake has ended.
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - Every register and counter returns to its reset value, and the log becomes empty. ``cfg_in_ready``
+     - Every register and counter returns to its reset value, and the log becomes empty. ``HOLD`` returns to
+       0, so the counters count from the end of the reset. ``cfg_in_ready``
        and ``cfg_out_valid`` fall in the same cycle as the internal reset. A request or response cut by
        the reset is lost. The first response after the reset is a one-beat reset notice with
        ``cfg_out_last`` set, which ends any response that the reset cut, and the receiver discards the

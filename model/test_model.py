@@ -6,7 +6,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "karakul_pkg.sv"
 
-from karakul_model import field, injector, lanes, tally  # noqa: E402
+from karakul_model import field, injector, lanes, registers, tally  # noqa: E402
 from karakul_model.reed_solomon import (CODEWORD_SYMBOLS, CORRECTABLE, GENERATOR, MESSAGE_SYMBOLS,  # noqa: E402
                                 analyze, correct, encode, syndromes)
 
@@ -145,9 +145,107 @@ def test_tally(generator):
     check(uncorrectable_entry & 0xFFFFFFFF == 17 and (uncorrectable_entry >> 32) == 0x10, "uncorrectable entry")
 
 
+# COUNTER INTERVAL
+def test_counter_control(generator):
+    counters = tally.Counters()
+    symbols = tally.CORRECTED_SYMBOLS
+    counters.step({symbols: 3})
+    counters.write_control(1 << tally.HOLD_BIT)
+    counters.step({symbols: 4})
+    counters.step({symbols: 5})
+    check(counters.values[symbols] == 7, "HOLD acts in the cycle of its write")
+    check(counters.read_control() == 1, "HOLD reads back")
+    check(counters.step({symbols: 6}, read=symbols) == 7 and counters.values[symbols] == 0,
+          "read while held does not leave 0")
+    counters.step({tally.SKIPPED_CW: 1, tally.TX_UNDERFLOW: 1, tally.TX_OVERFLOW: 1})
+    check(not any(counters.values.values()), "an event counted while held")
+
+    counters.write_control(0)
+    counters.step({symbols: 2})
+    counters.step({symbols: 1, tally.TX_OVERFLOW: 1})
+    check(counters.values[symbols] == 1 and counters.values[tally.TX_OVERFLOW] == 1,
+          "release of HOLD not seen in the cycle after the write")
+
+    # CLEAR
+    for address in tally.COUNTER_ADDRESSES:
+        counters.values[address] = generator.randrange(1, tally.COUNTER_MAX + 1)
+    counters.values[tally.TOTAL_CW] = tally.COUNTER_MAX
+    counters.write_control(1 << tally.CLEAR_BIT)
+    counters.step()
+    counters.step({tally.HISTOGRAM + 2: 1})
+    check(counters.read_control() == 0, "CLEAR reads back as 1")
+    check(counters.values[tally.HISTOGRAM + 2] == 1, "a clear lost the increment of its cycle")
+    check(counters.values[tally.TOTAL_CW] == 0 and sum(counters.values.values()) == 1,
+          "a counter survived the clear")
+    counters.step({tally.TOTAL_CW: 1})
+    check(counters.values[tally.TOTAL_CW] == 1, "clear lasts past its cycle")
+
+    counters.write_control((1 << tally.CLEAR_BIT) | (1 << tally.HOLD_BIT) | 0xFFFF0000)
+    counters.step({symbols: 15})
+    check(counters.values[symbols] == 15, "clear acts in the cycle of its write")
+    counters.step({symbols: 15})
+    counters.step({symbols: 15})
+    check(not any(counters.values.values()) and counters.read_control() == 1, "clear with HOLD leaves counts")
+
+    counters.reset()
+    check(counters.read_control() == 0 and not any(counters.values.values()), "reset values")
+
+    # CODEWORDS ACROSS AN INTERVAL
+    results = []
+    codeword = random_codeword(generator)
+    for count in (1, 4, 16, 0, 15):
+        received, _ = add_errors(codeword, count, generator)
+        results.append(analyze(received, index=count))
+    counts = tally.Tally(log_uncorrectable=True)
+    counts.update(results[0])
+    counts.counters.write_control(1 << tally.HOLD_BIT)
+    counts.update(results[1])
+    counts.update(results[2])
+    counts.update(results[3])
+    check(counts.registers()[tally.TOTAL_CW] == 2 and counts.registers()[tally.CORRECTED_SYMBOLS] == 5,
+          "codewords counted while held")
+    check(len(counts.log) == 1, "HOLD stopped the log")
+
+    # SATURATION
+    exact = tally.exact_codewords()
+    check(exact == 286331152 and exact * tally.CORRECTABLE < tally.COUNTER_MAX
+          and (exact + 1) * tally.CORRECTABLE == tally.COUNTER_MAX, "interval without saturation")
+    check(round(exact * tally.CODEWORD_SECONDS, 3) == 14.660, "interval time at the line rate")
+    check(round(tally.exact_codewords(1) * tally.CODEWORD_SECONDS, 1) == 219.9, "TOTAL_CW time at the line rate")
+    counters = tally.Counters()
+    counters.values[symbols] = exact * tally.CORRECTABLE
+    counters.step({symbols: 15})
+    counters.step({symbols: 15})
+    check(counters.values[symbols] == tally.COUNTER_MAX, "counter does not stop at 0xFFFFFFFF")
+
+
+# ADDRESS RULE
+def test_addresses(generator):
+    allowed = [
+        (False, 0x0009, 1), (False, 0x0008, 2), (False, 0x0002, 8), (False, 0x0000, 8), (True, 0x0009, 1),
+        (True, 0x0001, 2), (True, 0x0004, 4), (False, 0x0010, 8), (False, 0x0028, 8), (False, 0x1000, 8),
+        (False, 0x2008, 8),
+    ]
+    refused = [
+        (False, 0x0003, 8), (False, 0x0009, 2), (False, 0x000A, 1), (True, 0x0008, 2), (True, 0x0009, 2),
+        (True, 0x0007, 3), (True, 0x0003, 1), (True, 0x0000, 1), (False, 0x000F, 2), (False, 0x001A, 2),
+        (True, 0x0010, 1), (False, 0x0030, 1), (True, 0x1001, 2), (True, 0x11FE, 4), (False, 0x2004, 8),
+        (True, 0x2000, 8), (False, 0x3000, 1),
+    ]
+    for write, first, count in allowed:
+        access = "write" if write else "read"
+        check(registers.address_allowed(write, first, count), f"{access} {first:#06x} x{count} refused")
+    for write, first, count in refused:
+        access = "write" if write else "read"
+        check(not registers.address_allowed(write, first, count), f"{access} {first:#06x} x{count} allowed")
+    check(registers.period_allowed(2) and registers.period_allowed(4096) and not registers.period_allowed(4097),
+          "MARKER_PERIOD range")
+
+
 def main():
     generator = random.Random(0x4B46)
-    for test in (test_field, test_decoder, test_lanes, test_injector, test_tally):
+    for test in (test_field, test_decoder, test_lanes, test_injector, test_tally, test_counter_control,
+                 test_addresses):
         before = len(failures)
         test(generator)
         print(f"{test.__name__}: {'PASS' if len(failures) == before else 'FAIL'}")

@@ -16,6 +16,8 @@ module karakul_analyzer #(
   input  logic         log_clear,
   output logic [8:0]   log_count,
 
+  input  logic         counter_hold_next,
+  input  logic         counter_clear,
   input  logic         counter_read_enable,
   input  logic [5:0]   counter_read_address,
   output logic [31:0]  counter_read_data,
@@ -113,6 +115,8 @@ module karakul_analyzer #(
     .skipped              (skipped),
     .tx_underflow_event   (tx_underflow_event),
     .tx_overflow_event    (tx_overflow_event),
+    .hold_next            (counter_hold_next),
+    .clear                (counter_clear),
     .read_enable          (counter_read_enable),
     .read_address         (counter_read_address),
     .read_data            (counter_read_data)
@@ -141,8 +145,9 @@ module karakul_analyzer #(
 `ifndef SYNTHESIS
   // LATENCY CHECK
   // Each codeword is stamped with its index and the edge that samples its 34th beat at the
-  // syndrome unit. The stamp is retired by the TOTAL_CW or SKIPPED_CW update that counts it.
-  // Results reach the tally in order, so each update is matched to its index through a queue.
+  // syndrome unit. The stamp is retired when the tally's increment stage takes it for TOTAL_CW or
+  // SKIPPED_CW, which is also the cycle in which HOLD keeps it from being counted. Results reach the tally
+  // in order, so each update is matched to its index through a queue.
   localparam int LATENCY_BOUND = 80 + 3 * (16 - CHIEN_POSITIONS);
 
   longint      edge_count;
@@ -153,6 +158,8 @@ module karakul_analyzer #(
   int unsigned open_index;
   int unsigned solved_index;
   int          beat_count;
+  logic        result_staged;
+  logic        skip_staged;
 
   task automatic retire(input int unsigned index);
     for (int entry = 0; entry < stamp_index.size(); entry++) begin
@@ -172,6 +179,8 @@ module karakul_analyzer #(
       stamp_edge.delete();
       result_queue.delete();
       skip_queue.delete();
+      result_staged <= 1'b0;
+      skip_staged <= 1'b0;
     end else begin
       edge_count <= edge_count + 1;
 
@@ -181,13 +190,15 @@ module karakul_analyzer #(
         else $error("codeword %0d not counted within %0d cycles of its last beat", stamp_index[entry], LATENCY_BOUND);
       end
 
-      // retire on counter updates
-      if (tally_unit.increment[tally_unit.TOTAL_CW] != 4'd0 && result_queue.size() != 0) begin
+      // retire as the increment stage takes each event
+      if (result_staged && result_queue.size() != 0) begin
         retire(result_queue.pop_front());
       end
-      if (tally_unit.increment[tally_unit.SKIPPED_CW] != 4'd0 && skip_queue.size() != 0) begin
+      if (skip_staged && skip_queue.size() != 0) begin
         retire(skip_queue.pop_front());
       end
+      result_staged <= result_valid;
+      skip_staged <= skipped;
 
       // results and losses on their way to the tally
       if (result_valid) begin

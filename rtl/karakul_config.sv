@@ -31,6 +31,8 @@ module karakul_config
   output logic         log_uncorrectable,
   output logic [3:0]   log_threshold,
   output logic         log_clear,
+  output logic         counter_hold_next,
+  output logic         counter_clear,
 
   // STATUS
   input  logic         replay_armed,
@@ -141,6 +143,7 @@ module karakul_config
   logic        range_registers;
   logic        range_low_settings;
   logic        range_high_settings;
+  logic        range_counter_control;
   logic        range_event_counters;
   logic        range_histogram;
   logic        range_mask;
@@ -155,9 +158,10 @@ module karakul_config
   assign last_word = beat_data[34:32];
   assign range_end = {1'b0, first_word} + {14'd0, last_word};
 
-  assign range_registers = (range_end <= 17'h0_0008);
+  assign range_registers = (range_end <= 17'h0_0009);
   assign range_low_settings = (first_word >= 16'h0001) & (range_end <= 17'h0_0002);
   assign range_high_settings = (first_word >= 16'h0004) & (range_end <= 17'h0_0007);
+  assign range_counter_control = (first_word >= 16'h0009) & (range_end <= 17'h0_0009);
   assign range_event_counters = (first_word >= 16'h0010) & (range_end <= 17'h0_001A);
   assign range_histogram = (first_word >= 16'h0020) & (range_end <= 17'h0_002F);
 
@@ -213,7 +217,7 @@ module karakul_config
       request_last_word <= last_word;
       request_address <= first_word;
       in_registers <= range_registers;
-      in_settings <= range_low_settings | range_high_settings;
+      in_settings <= range_low_settings | range_high_settings | range_counter_control;
       in_counters <= range_event_counters | range_histogram;
       in_mask <= range_mask;
       in_log <= range_log;
@@ -509,16 +513,18 @@ module karakul_config
   end
 
   // REGISTERS
+  // The upper twelve address bits are decoded here and the low four in the bank, so that every write select
+  // covers the whole word address. On the low three bits alone, COUNTER_CONTROL would also write CONTROL.
   logic register_write;
 
-  assign register_write = (state == STATE_WRITE) & ~replay_busy;
+  assign register_write = (state == STATE_WRITE) & ~replay_busy & (request_address[15:4] == 12'd0);
 
   karakul_config_registers registers (
     .clk               (clk),
     .rst               (rst),
     .scan_en           (scan_en),
     .write_enable      (register_write),
-    .write_address     (request_address[2:0]),
+    .write_address     (request_address[3:0]),
     .write_last_word   (request_last_word),
     .write_words       (data[127:0]),
     .read_enable       (read_issue),
@@ -541,7 +547,9 @@ module karakul_config
     .marker_period     (marker_period),
     .log_uncorrectable (log_uncorrectable),
     .log_threshold     (log_threshold),
-    .log_clear         (log_clear)
+    .log_clear         (log_clear),
+    .counter_hold_next (counter_hold_next),
+    .counter_clear     (counter_clear)
   );
 
   // RESPONSE

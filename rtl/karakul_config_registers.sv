@@ -8,7 +8,7 @@ module karakul_config_registers
 
   // WRITE OF A CHECKED REQUEST
   input  logic         write_enable,
-  input  logic [2:0]   write_address,
+  input  logic [3:0]   write_address,
   input  logic [2:0]   write_last_word,
   input  logic [127:0] write_words,
 
@@ -37,7 +37,9 @@ module karakul_config_registers
   output logic [12:0]  marker_period,
   output logic         log_uncorrectable,
   output logic [3:0]   log_threshold,
-  output logic         log_clear
+  output logic         log_clear,
+  output logic         counter_hold_next,
+  output logic         counter_clear
 );
 
   // REGISTER ADDRESSES
@@ -50,28 +52,31 @@ module karakul_config_registers
   localparam logic [3:0] ADDRESS_STAT_SEED = 4'h6;
   localparam logic [3:0] ADDRESS_LOG_CONTROL = 4'h7;
   localparam logic [3:0] ADDRESS_LOG_COUNT = 4'h8;
+  localparam logic [3:0] ADDRESS_COUNTER_CONTROL = 4'h9;
 
   // WORDS OF THE WRITE
   logic [31:0] word [4];
   logic [3:0]  write_first;
-  logic [3:0]  write_end;
+  logic [4:0]  write_end;
 
   for (genvar index = 0; index < 4; index++) begin : unpack
     assign word[index] = write_words[32*index +: 32];
   end
 
-  assign write_first = {1'b0, write_address};
-  assign write_end = write_first + {1'b0, write_last_word};
+  assign write_first = write_address;
+  assign write_end = {1'b0, write_first} + {2'd0, write_last_word};
 
   // REGISTER SELECTION
-  // A checked write lies within CONTROL to REPLAY or MARKER_PERIOD to LOG_CONTROL, so CONTROL and
-  // MARKER_PERIOD always take the first word and no register lies more than three words in.
+  // A checked write lies within CONTROL to REPLAY or MARKER_PERIOD to LOG_CONTROL, or is COUNTER_CONTROL
+  // alone, so CONTROL, MARKER_PERIOD and COUNTER_CONTROL always take the first word and no register lies
+  // more than three words in.
   logic        write_control;
   logic        write_replay;
   logic        write_period;
   logic        write_rate;
   logic        write_seed;
   logic        write_log_control;
+  logic        write_counter_control;
   logic [1:0]  replay_offset;
   logic [1:0]  rate_offset;
   logic [1:0]  seed_offset;
@@ -82,12 +87,13 @@ module karakul_config_registers
   logic [3:0]  threshold_value;
   logic        clear_value;
 
-  assign write_control = write_enable & (write_first <= ADDRESS_CONTROL) & (write_end >= ADDRESS_CONTROL);
-  assign write_replay = write_enable & (write_first <= ADDRESS_REPLAY) & (write_end >= ADDRESS_REPLAY);
-  assign write_period = write_enable & (write_first <= ADDRESS_MARKER_PERIOD) & (write_end >= ADDRESS_MARKER_PERIOD);
-  assign write_rate = write_enable & (write_first <= ADDRESS_STAT_RATE) & (write_end >= ADDRESS_STAT_RATE);
-  assign write_seed = write_enable & (write_first <= ADDRESS_STAT_SEED) & (write_end >= ADDRESS_STAT_SEED);
-  assign write_log_control = write_enable & (write_first <= ADDRESS_LOG_CONTROL) & (write_end >= ADDRESS_LOG_CONTROL);
+  assign write_control = write_enable & (write_first <= ADDRESS_CONTROL) & (write_end >= 5'(ADDRESS_CONTROL));
+  assign write_replay = write_enable & (write_first <= ADDRESS_REPLAY) & (write_end >= 5'(ADDRESS_REPLAY));
+  assign write_period = write_enable & (write_first <= ADDRESS_MARKER_PERIOD) & (write_end >= 5'(ADDRESS_MARKER_PERIOD));
+  assign write_rate = write_enable & (write_first <= ADDRESS_STAT_RATE) & (write_end >= 5'(ADDRESS_STAT_RATE));
+  assign write_seed = write_enable & (write_first <= ADDRESS_STAT_SEED) & (write_end >= 5'(ADDRESS_STAT_SEED));
+  assign write_log_control = write_enable & (write_first <= ADDRESS_LOG_CONTROL) & (write_end >= 5'(ADDRESS_LOG_CONTROL));
+  assign write_counter_control = write_enable & (write_first <= ADDRESS_COUNTER_CONTROL) & (write_end >= 5'(ADDRESS_COUNTER_CONTROL));
 
   assign replay_offset = 2'(ADDRESS_REPLAY - write_first);
   assign rate_offset = 2'(ADDRESS_STAT_RATE - write_first);
@@ -134,6 +140,22 @@ module karakul_config_registers
     end else begin
       seed_load <= write_seed;
       log_clear <= write_log_control & clear_value;
+    end
+  end
+
+  // COUNTER CONTROL
+  // The tally's increment stage takes HOLD a cycle ahead, from the register's next state.
+  logic counter_hold;
+
+  assign counter_hold_next = write_counter_control ? word[0][0] : counter_hold;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      counter_hold <= 1'b0;
+      counter_clear <= 1'b0;
+    end else begin
+      counter_hold <= counter_hold_next;
+      counter_clear <= write_counter_control & word[0][8];
     end
   end
 
@@ -205,6 +227,7 @@ module karakul_config_registers
       ADDRESS_STAT_SEED: read_value = stat_seed;
       ADDRESS_LOG_CONTROL: read_value = {28'd0, log_threshold};
       ADDRESS_LOG_COUNT: read_value = {23'd0, log_count};
+      ADDRESS_COUNTER_CONTROL: read_value = {31'd0, counter_hold};
       default: read_value = 32'd0;
     endcase
   end

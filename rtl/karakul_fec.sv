@@ -101,6 +101,8 @@ module karakul_fec #(
   logic [3:0]   log_threshold;
   logic         log_clear;
   logic [8:0]   log_count;
+  logic         counter_hold_next;
+  logic         counter_clear;
 
   logic         counter_read_enable;
   logic [5:0]   counter_read_address;
@@ -267,6 +269,8 @@ module karakul_fec #(
     .log_threshold        (log_threshold),
     .log_clear            (log_clear),
     .log_count            (log_count),
+    .counter_hold_next    (counter_hold_next),
+    .counter_clear        (counter_clear),
     .counter_read_enable  (counter_read_enable),
     .counter_read_address (counter_read_address),
     .counter_read_data    (counter_read_data),
@@ -303,6 +307,8 @@ module karakul_fec #(
     .log_uncorrectable    (log_uncorrectable),
     .log_threshold        (log_threshold),
     .log_clear            (log_clear),
+    .counter_hold_next    (counter_hold_next),
+    .counter_clear        (counter_clear),
     .replay_armed         (replay_armed),
     .replay_running       (replay_running),
     .lock                 (lock),

@@ -12,6 +12,9 @@ module karakul_tally (
   input  logic        tx_underflow_event,
   input  logic        tx_overflow_event,
 
+  input  logic        hold_next,   // HOLD as it stands in the next cycle
+  input  logic        clear,
+
   input  logic        read_enable,
   input  logic [5:0]  read_address,
   output logic [31:0] read_data
@@ -36,12 +39,14 @@ module karakul_tally (
   logic [COUNTERS-1:0][31:0] counter;
 
   // INCREMENT STAGE
+  // The stage takes the next cycle's HOLD, so that the increment registers already carry what the counters
+  // take. HOLD then stays off the counters' carry chains and clock gate enables.
   logic correctable;
 
   assign correctable = result_valid & ~result_uncorrectable;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | hold_next) begin
       for (int index = 0; index < COUNTERS; index++) begin
         increment[index] <= '0;
       end
@@ -78,15 +83,15 @@ module karakul_tally (
   end
 
   // COUNTERS
-  // A counter that is read keeps only the increment of that cycle. The read returns the old value
-  // and no event is lost.
+  // A counter that is read or cleared keeps only the increment of that cycle. The read returns the old
+  // value and no event is lost. While held, the increment is zero, but a read or clear still empties it.
   for (genvar index = 0; index < COUNTERS; index++) begin : counter_bank
     logic        bank_enable;
     logic        gated_clk;
     logic [31:0] value;
     logic [32:0] sum;
 
-    assign bank_enable = (increment[index] != 4'd0) | read_hit[index] | rst;
+    assign bank_enable = (increment[index] != 4'd0) | read_hit[index] | clear | rst;
 
     karakul_clock_gate gate (
       .clk     (clk),
@@ -100,7 +105,7 @@ module karakul_tally (
     always_ff @(posedge gated_clk) begin
       if (rst) begin
         value <= '0;
-      end else if (read_hit[index]) begin
+      end else if (read_hit[index] | clear) begin
         value <= {28'd0, increment[index]};
       end else if (sum[32]) begin
         value <= '1;

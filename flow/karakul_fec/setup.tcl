@@ -25,15 +25,15 @@ set synth_period_ps 1000
 set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 
 # FLOORPLAN
-set core_utilization 0.52                 ;# cells with taps plus macros, over the core
-set growth_after_synthesis 0.05           ;# repair, tree and hold buffers still to come, 5% in run P8
-set aspect_ratio 1.0
+# The tile keeps the slots of release 1.3 on the chip, so its die, pins and macro places are that release's
+# and are not derived from each synthesis.
+set die_width 197.856
+set die_height 200.880
 set core_margin 2.16
-set placement_grid_x 0.432                ;# eight sites and nine M5 tracks
-set placement_grid_y 2.16                 ;# eight rows and 45 M4 tracks
-set plan_core_side 185.0                  ;# the side the macro plan was drawn for
-set macro_channel 16.0
+set released_abstract releases/1.3/views/karakul_fec.lef
 set macro_halo 2.0
+set core_utilization 0.52                 ;# cells with taps plus macros, over the core
+set growth_after_synthesis 0.05           ;# repair, tree and hold buffers after placement, 5% in run P8
 
 # POWER GRID
 set rail_width 0.018
