@@ -117,7 +117,9 @@ carry the fix. The last column names the bench run (``test=``), flow run or scri
      - serious
      - Each side keeps its "in reset" flag after its own reset until the peer has returned it through a
        second synchronizer. While either flag is seen, both sides hold their pointers at zero and ignore
-       the peer's pointer, and the pointers use synchronizers of the same depth as the flags.
+       the peer's pointer, and each side goes on ignoring it for a few of its own cycles afterwards (four
+       in a lane reader, two on each side of the FIFO). The FIFO's pointers pass three synchronizer
+       stages, one more than the flags.
      - ``test=reset_tx`` and ``test=reset_rx`` (one-cycle pulses at swept phases in mid-traffic, every
        word checked), signoff clock-domain crossing check
    * - R13

@@ -204,9 +204,15 @@ Resets
 ------
 
 Each reset pin is active low, asynchronous to every clock, and synchronized by two flops into its own
-domain (``core_rst_n`` to ``core_clk``, ``rx_rst_nN`` to ``rx_clkN``, ``tx_rst_n`` to ``tx_clk``). What a
-reset of one domain alone does is in the Karakul-FEC interface, section Resets. With ``test_mode`` at 1
-every reset acts straight from its pin, without its synchronizer.
+domain (``core_rst_n`` to ``core_clk``, ``rx_rst_nN`` to ``rx_clkN``, ``tx_rst_n`` to ``tx_clk``). The core
+reset then passes one more register, which carries it across the tile. A pin is sampled only on rising
+edges of its own clock, so the chip must hold each reset pin low across at least two rising edges of its
+running domain clock. A shorter pulse, or one while that clock is stopped, can be missed. What a reset of
+one domain alone does is in the Karakul-FEC interface, section Resets.
+
+With ``test_mode`` at 1 the lane and transmit resets act straight from their pins, without their
+synchronizers. The core reset skips its synchronizer but still passes its one register, so it acts from
+the first ``core_clk`` edge after its pin.
 
 Every clock is asynchronous to the others, and every crossing is inside the tile, so the chip needs no
 timing exception between the tile's clocks.
@@ -264,7 +270,7 @@ Test
 ----
 
 All flops are in 16 scan chains, each in one clock domain. ``scan_en`` high shifts and ``test_mode``
-high drives every reset from its pin. SDFH scan flops have only an inverted output, so most chains invert.
+high bypasses every reset synchronizer (the core reset keeps its one register after the pin). SDFH scan flops have only an inverted output, so most chains invert.
 The shift mode times ``scan_en`` like a scan input, with at most 4 ns of input delay and at least 0 ns
 against the mean register clock of each chain clock, so the chip's test controller must meet that window
 at the tile's pin. ``test_mode`` is held static.

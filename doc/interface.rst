@@ -138,7 +138,9 @@ markers of different groups. Each lane searches the 40 bit offsets in
 turn for the marker of PCS lane 0, 1, 2 or 3 at a word boundary. It stays at one offset for
 ``MARKER_PERIOD`` x 34 + 34 words. A second marker of the same PCS lane exactly ``MARKER_PERIOD`` x 34 words
 after the first locks the lane, and that PCS lane number becomes the lane's logical lane. A locked lane
-that misses three expected markers in a row goes back to the search at the same offset.
+that misses three expected markers in a row goes back to the search at the same offset. The search
+starts with the word after the place of the third missed marker, so a lane that repeated a word finds
+that marker at once.
 
 When all four lanes are locked, to four different logical lanes, they start together at the newest
 marker codeword that all four have verified, normally the one at which the last lane locked. From then on
@@ -153,6 +155,10 @@ A lane whose buffer holds 120 or more unread words has fallen too far behind the
 words are discarded, it loses lock and searches again at the same bit offset, and the stream stops until
 all four lanes are locked again. No unread word is overwritten before that. A lane that slips by a word
 while locked keeps lock until it has missed three markers, and its words reach the stream until then.
+
+When one lane clock stops, every other lane fills behind it. Only the lane that reaches 120 unread words
+first gives up, together with any lane that reaches 120 within two core cycles of it. Once the stream has
+stopped, the other locked lanes read and discard their words and keep their lock.
 
 Injection
 ---------
@@ -170,7 +176,12 @@ The generators hold while ``STAT_EN`` is 0. The per-symbol error probability is 
 Burst replay XORs 512 beats of stored error values into 512 consecutive beats of the stream. Beat b of
 the mask memory is the 160-bit value whose bits 32m+31:32m are in mask RAM m, word b of the ``MASK``
 window of that RAM. Writing 1 to ``REPLAY`` arms a replay, which starts at the next beat that begins a
-codeword and ends after 512 beats (15 codewords and 2 beats). ``ARMED`` and ``RUNNING`` then clear.
+codeword and ends after 512 beats (15 codewords and 2 beats). ``ARMED`` clears when the replay starts
+and ``RUNNING`` when it ends.
+
+A replay that is running when the stream stops (a loss of lock or a lane reset) goes on with the beats
+of the next alignment. Until they come it stays ``RUNNING``, so a disarm and every mask request get BUSY,
+and only a core reset ends it.
 
 Transmit lanes
 --------------
@@ -210,7 +221,8 @@ at 16 Chien positions.
 
 A log entry is written for every uncorrectable codeword while ``LOG_UNCORRECTABLE`` is 1, and for every
 correctable codeword with n at or above the ``LOG_CONTROL`` threshold while the threshold is not zero.
-Entries fill the log from entry 0 and logging stops when 256 entries are written.
+Entries fill the log from entry 0 and logging stops when 256 entries are written. A codeword cut by a
+stop of the stream is neither counted, in any counter including ``SKIPPED_CW``, nor logged.
 
 .. list-table:: Log entry (256 bits, word w is bits 32w+31:32w)
    :header-rows: 1
@@ -263,8 +275,9 @@ Header bits 39:35 and 31:16 must be 0. A payload beat has bit 63 clear and the d
 and bits 62:32 are ignored. A read request is the header alone, with ``cfg_in_last`` set.
 
 ``cfg_in_ready`` falls after every accepted last beat and rises in the cycle after the last beat of the
-response has been taken. Register words of a multi-word read are sampled in consecutive cycles, one word a
-cycle.
+response has been taken. After a core reset it rises as the reset ends, without waiting for the reset
+notice to be taken, and a request taken meanwhile is answered after the notice. Register words of a
+multi-word read are sampled in consecutive cycles, one word a cycle.
 
 The block serves one request at a time and takes the next header only once the whole response has been
 sent. Every response starts with a header beat. A read that succeeds is followed by one data beat for each
@@ -348,13 +361,15 @@ a to a+N-1, and every word of that range must exist and allow the access.
      - ``REPLAY``
      - RW
      - 0
-     - write 1 to arm, 0 to disarm; reads bit 0 ``ARMED``, bit 1 ``RUNNING``
+     - a write arms (bit 0 = 1) or disarms (bit 0 = 0) and ignores bits 31:1; reads bit 0 ``ARMED``,
+       bit 1 ``RUNNING``. ``ARMED`` clears when the replay starts, so the register reads 2 while it runs.
    * - 0x0003
      - ``STATUS``
      - RO
      -
      - 3:0 lock of each receive lane, 4 ``ALIGNED``, 5 ``TX_STARTED``, 15:8 logical lane of each
-       receive lane (2 bits each, lane 0 in 9:8)
+       receive lane (2 bits each, lane 0 in 9:8). ``ALIGNED`` can clear one cycle after the lock bit of
+       a lane that loses lock, so one read can show ``ALIGNED`` set with a lock bit clear.
    * - 0x0004
      - ``MARKER_PERIOD``
      - RW
@@ -510,12 +525,15 @@ Requests that meet
   replay does not start.
 - A log read in the same cycle as a log write waits one cycle, so the write goes first and the read returns
   the new entry if it is the one written.
-- A log clear takes effect at the end of the write. A codeword result in the same cycle is logged at entry
-  0 of the emptied log.
+- A log clear takes effect at the end of the write. A codeword result in the cycle of the write is tested
+  against the threshold from before the write and is logged at entry 0 of the emptied log. A new threshold
+  in the same write applies from the next cycle.
 - A ``STAT_SEED`` write reloads the generators in the cycle it takes effect, and the beats after it use the
   new values. The beat in that cycle uses the old ones.
-- A ``MARKER_PERIOD`` write applies to the next marker that each lane expects, so changing it while aligned
-  costs the lock.
+- ``MARKER_PERIOD`` is written while the receive lanes are held in reset. A lane counts words from its
+  last marker, and when that count has already passed the new spacing, the lane expects no marker until
+  the count wraps, 262,144 words (about 0.39 ms) later. A write while the lanes run can therefore leave a
+  lane without an expected marker for up to 262,144 words, and it may or may not cost the lock.
 
 .. list-table:: Statistics counter in one cycle (value before the cycle v, increment of the cycle i)
    :header-rows: 1
@@ -560,12 +578,16 @@ Resets
 ------
 
 No port accepts a transfer while the logic behind it is in reset. Each reset pin is synchronized into its
-own clock domain and acts synchronously. Each two-clock structure carries an "in reset" flag from each side
-to the other, and a side keeps its own flag set after its reset ends until the other side has returned it.
-While either flag is seen, both sides hold their pointers at zero, so a reset pulse of any width leaves
-both sides empty before either moves again. The one exception is a receive lane after its own reset,
-which writes from address zero at once so that its first word is kept, while the core side ignores the
-lane until the handshake has ended.
+own clock domain and acts synchronously. A pin is sampled only on rising edges of its own clock, so a
+pulse between two edges, or one while that clock is stopped, is missed. Each reset pin must therefore be
+held low across at least two rising edges of its running domain clock.
+
+Each two-clock structure carries an "in reset" flag from each side to the other, and a side keeps its own
+flag set after its reset ends until the other side has returned it. While either flag is seen, both sides
+hold their pointers at zero, so a domain reset of any length, one cycle included, leaves both sides empty
+before either moves again. The one exception is a receive lane after its own reset, which writes from
+address zero at once so that its first word is kept, while the core side ignores the lane until the
+handshake has ended.
 
 .. list-table::
    :header-rows: 1
@@ -579,7 +601,10 @@ lane until the handshake has ended.
        the reset is lost. The first response after the reset is a one-beat reset notice with
        ``cfg_out_last`` set, which ends any response that the reset cut, and the receiver discards the
        packet that it ends. A request whose header arrives in the first cycle that ``cfg_in_ready`` is
-       high is served. Every lane loses lock, and the transmit buffer empties.
+       high is served. Every lane loses lock, and the transmit buffer empties. The transmit side learns of
+       the reset through its own clock. In its first ``tx_clk`` cycles after the reset, or after
+       ``tx_clk`` returns if it was stopped across the reset, the transmit lanes can still send up to
+       three beats that were buffered before the reset, in order, before the zeros.
    * - ``rx_rst_nN``
      - Lane N empties its buffer and loses lock, the stream stops and alignment restarts. ``rx_dataN`` is
        ignored during the reset, and the first word after it is taken.

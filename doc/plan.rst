@@ -194,11 +194,15 @@ in between (80 + 3 x (16 - ``CHIEN_POSITIONS``)). At 12 positions the Chien sear
 latency is 2 + 32 + 46 + 6 = 86 against 92, and the analyzer takes a codeword every 46 cycles.
 
 The line delivers a codeword every 51.2 cycles, so the analyzer keeps up at any setting from 12 to 16
-positions and ``SKIPPED_CW`` stays at zero in line traffic. In the throughput run, where every clock runs
-at the core rate and beats arrive every cycle, a codeword arrives every 34 cycles. At 16 positions no
-stage is slower than that, so no set waits in a buffer and the bound still holds. Below 16 positions the
-Chien search falls behind in that run, and the codewords that find its buffer full are skipped and
-counted rather than delayed. The bench measures the interval from counter reads in that run.
+positions. No set waits in a buffer, the 92-cycle bound holds at 12 positions and ``SKIPPED_CW`` stays
+at zero in line traffic. In the throughput run, where every clock runs at the core rate and beats arrive
+every cycle, a codeword arrives every 34 cycles. At 16 positions no stage is slower than that, so no set
+waits in a buffer and the bound still holds. Below 16 positions the Chien search falls behind in that
+run. At 12 positions a locator that finds the search busy waits in its buffer for up to 44 cycles, so its
+codeword is counted up to 128 cycles after its last symbol. Only a locator that finds the buffer full is
+skipped and counted in ``SKIPPED_CW``, which is one codeword in four. The first codeword that waits is
+counted 96 cycles after its last symbol, so the analyzer's latency assertion stops that run at 12
+positions. The bench measures the interval from counter reads in that run.
 
 Memories
 --------
@@ -307,15 +311,17 @@ built from one ``karakul_reset_handshake`` on each side.
 - While its own flag is set, or while it sees the peer's flag, a side holds its pointer at zero and
   ignores the peer's pointer.
 
-Take a one-cycle pulse on ``tx_rst_n`` while the FIFO is half full. The read pointer goes to zero with
+Take a one-cycle reset of the tx domain while the FIFO is half full. The read pointer goes to zero with
 the reset and the tx flag is set. The core sees the flag two to three core cycles later, returns it as
 its echo and zeroes its write pointer in the next cycle. The tx side keeps its flag, and ignores the
 write pointer it sees, until the echo has come through its synchronizer, and it clears the flag one cycle
-after that. The zeroed write pointer leaves at most one core cycle (1 ns) after the echo and passes a
-synchronizer of the same depth, so it arrives at most one tx cycle (1.5 ns) after the echo, which is when
-the tx side first uses it. Both pointers are therefore zero before either side moves again, for a pulse of
-any width. The core drops beats, uncounted, while it holds its pointer, and the read side restarts as
-after any empty FIFO. The same sequence runs the other way for a core reset.
+after that. The zeroed write pointer leaves one core cycle (1 ns) after the echo and passes three
+synchronizer stages, one more than the flags, so a pointer that a reset throws back never reaches the peer
+before the flag that makes the peer ignore it. The tx side goes on ignoring the write pointer for two tx
+cycles after it clears its flag, which covers the core cycle between echo and zero and one edge that takes
+the pointer partly old. Both pointers are therefore zero before either side moves again, for a reset of
+any length as the domain sees it. The core drops beats, uncounted, while it holds its pointer, and the
+read side restarts as after any empty FIFO. The same sequence runs the other way for a core reset.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -324,8 +330,9 @@ after any empty FIFO. The same sequence runs the other way for a core reset.
      - Result
    * - ``core_rst_n``
      - every core register and counter returns to its reset value, mask and log RAM contents stay, every
-       lane drops lock, the FIFO empties through the handshake and the lanes send zeros until it starts
-       again, the first response is the reset notice
+       lane drops lock, the FIFO empties through the handshake, the lanes send the beats that the tx side
+       reads before the flag reaches it and then zeros until it starts again, the first response is the
+       reset notice
    * - ``rx_rst_nN``
      - lane N clears its input register and write pointer and ignores ``rx_dataN``, its deskew RAM empties
        through the handshake, the lane drops lock and the stream stops until all four lanes are locked

@@ -63,7 +63,7 @@ reason = "outside reset pins, each synchronized into its own domain by two flops
 scheme = "other"
 from = ["core_rst_n", "rx_rst_n*", "tx_rst_n"]
 modes = ["scan_shift"]
-reason = "test_mode drives each domain's reset straight from its pin, which the tester holds inactive while it shifts and captures"
+reason = "test_mode bypasses each domain's reset synchronizer (the core reset keeps one register after its pin), and the tester holds every reset pin inactive while it shifts and captures"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -82,7 +82,7 @@ from = [
   "tx_fifo.started_sync.d_reg",
   "tx_fifo.underflow_sync.d_reg",
 ]
-reason = "Gray pointers, reset handshake flags and their echoes, the FIFO start level and the underflow toggle, each through two flops"
+reason = "Gray pointers, reset handshake flags and their echoes, the FIFO start level and the underflow toggle. The lane write pointers, the flags, the echoes and the start level pass two flops, and the FIFO pointers and the underflow toggle pass three"
 
 [[crossing]]
 scheme = "qualified"
