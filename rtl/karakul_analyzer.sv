@@ -53,6 +53,7 @@ module karakul_analyzer #(
   logic         lambda_valid;
   logic [31:0]  lambda_index;
   logic [159:0] lambda;
+  logic [4:0]   lambda_length;
   logic         dropped;
 
   karakul_key_equation key_equation_unit (
@@ -65,6 +66,7 @@ module karakul_analyzer #(
     .out_valid    (lambda_valid),
     .out_index    (lambda_index),
     .out_lambda   (lambda),
+    .out_length   (lambda_length),
     .dropped      (dropped)
   );
 
@@ -86,6 +88,7 @@ module karakul_analyzer #(
     .in_valid          (lambda_valid),
     .in_index          (lambda_index),
     .in_lambda         (lambda),
+    .in_length         (lambda_length),
     .out_valid         (result_valid),
     .out_index         (result_index),
     .out_uncorrectable (result_uncorrectable),

@@ -10,6 +10,7 @@ module karakul_chien
   input  logic                                   in_valid,
   input  logic [INDEX_BITS-1:0]                  in_index,
   input  logic [(CORRECTABLE+1)*SYMBOL_BITS-1:0] in_lambda,
+  input  logic [4:0]                             in_length,  // LFSR length L, bit 4 set above 15
   output logic                                   out_valid,
   output logic [INDEX_BITS-1:0]                  out_index,
   output logic                                   out_uncorrectable,
@@ -59,6 +60,7 @@ module karakul_chien
   logic                   buffer_full;
   logic [INDEX_BITS-1:0]  buffer_index;
   logic [LAMBDA_BITS-1:0] buffer_lambda;
+  logic [4:0]             buffer_length;
   logic                   buffer_clk;
   logic                   searching;
   logic [5:0]             search_cycle;
@@ -95,9 +97,11 @@ module karakul_chien
     if (rst) begin
       buffer_index <= '0;
       buffer_lambda <= '0;
+      buffer_length <= '0;
     end else begin
       buffer_index <= in_index;
       buffer_lambda <= in_lambda;
+      buffer_length <= in_length;
     end
   end
 
@@ -119,13 +123,18 @@ module karakul_chien
   // LOCATOR TERMS
   logic [LAMBDA_BITS-1:0] load_lambda;
   logic [INDEX_BITS-1:0]  load_index;
+  logic [4:0]             load_length;
+  logic [3:0]             load_degree;
   logic [LAMBDA_BITS-1:0] term;
   logic [INDEX_BITS-1:0]  search_index;
   logic [3:0]             search_degree;
+  logic                   search_length_match;
   logic                   search_clk;
 
   assign load_lambda = buffer_full ? buffer_lambda : in_lambda;
   assign load_index = buffer_full ? buffer_index : in_index;
+  assign load_length = buffer_full ? buffer_length : in_length;
+  assign load_degree = degree_of(load_lambda);
 
   karakul_clock_gate search_gate (
     .clk     (clk),
@@ -139,10 +148,12 @@ module karakul_chien
       term <= '0;
       search_index <= '0;
       search_degree <= '0;
+      search_length_match <= 1'b0;
     end else if (load) begin
       term <= load_lambda;
       search_index <= load_index;
-      search_degree <= degree_of(load_lambda);
+      search_degree <= load_degree;
+      search_length_match <= ~load_length[4] & (load_degree == load_length[3:0]);
     end else begin
       for (int i = 0; i < COEFFICIENTS; i++) begin
         term[i*SYMBOL_BITS +: SYMBOL_BITS] <= gf_mul(term[i*SYMBOL_BITS +: SYMBOL_BITS], STEP_FACTORS[i*SYMBOL_BITS +: SYMBOL_BITS]);
@@ -367,10 +378,12 @@ module karakul_chien
   end
 
   // RESULT
-  // The index and degree move to their own register in the last search cycle, because the
-  // next locator is loaded in that same cycle while this one is still two stages from done.
+  // The index, degree and length check move to their own register in the last search cycle,
+  // because the next locator is loaded in that same cycle while this one is still two stages
+  // from done.
   logic [INDEX_BITS-1:0] finish_index;
   logic [3:0]            finish_degree;
+  logic                  finish_length_match;
   logic                  finish_clk;
   logic                  finish;
   logic                  correctable;
@@ -387,14 +400,17 @@ module karakul_chien
     if (rst) begin
       finish_index <= '0;
       finish_degree <= '0;
+      finish_length_match <= 1'b0;
     end else begin
       finish_index <= search_index;
       finish_degree <= search_degree;
+      finish_length_match <= search_length_match;
     end
   end
 
   assign finish = place_valid & place_last;
-  assign correctable = (root_count == {1'b0, finish_degree});
+  // Only a locator of degree L, with L at most 15, belongs to a pattern of 15 or fewer errors
+  assign correctable = finish_length_match & (root_count == {1'b0, finish_degree});
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -79,12 +79,13 @@ module karakul_fec #(
 
   logic         injected_valid;
   logic         injected_start;
-  logic [31:0]  injected_index;
   logic [159:0] injected_data;
 
   logic         tap_valid;
   logic         tap_start;
   logic [31:0]  tap_index;
+  logic [159:0] tap_pre_data;
+  logic [159:0] tap_post_data;
   logic [159:0] tap_data;
 
   logic         tap_post;
@@ -225,8 +226,12 @@ module karakul_fec #(
     .out_valid      (injected_valid),
     .out_start      (injected_start),
     .out_marker     (),
-    .out_index      (injected_index),
-    .out_data       (injected_data)
+    .out_data       (injected_data),
+    .tap_valid      (tap_valid),
+    .tap_start      (tap_start),
+    .tap_index      (tap_index),
+    .tap_pre_data   (tap_pre_data),
+    .tap_post_data  (tap_post_data)
   );
 
   // TRANSMIT
@@ -237,6 +242,7 @@ module karakul_fec #(
     .in_valid        (injected_valid),
     .in_start        (injected_start),
     .in_data         (injected_data),
+    .in_aligned      (aligned),
     .underflow_event (tx_underflow_event),
     .overflow_event  (tx_overflow_event),
     .started         (tx_started),
@@ -250,10 +256,9 @@ module karakul_fec #(
   );
 
   // ANALYZER TAP
-  assign tap_valid = tap_post ? injected_valid : aligned_valid;
-  assign tap_start = tap_post ? injected_start : aligned_start;
-  assign tap_index = tap_post ? injected_index : aligned_index;
-  assign tap_data = tap_post ? injected_data : aligned_data;
+  // A switch in any cycle passes every beat to the syndrome unit once, from one tap or the other,
+  // because both taps leave the injector's arrival stage together.
+  assign tap_data = tap_post ? tap_post_data : tap_pre_data;
 
   karakul_analyzer #(
     .CHIEN_POSITIONS (CHIEN_POSITIONS)

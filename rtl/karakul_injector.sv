@@ -36,8 +36,14 @@ module karakul_injector (
   output logic         out_valid,
   output logic         out_start,
   output logic         out_marker,
-  output logic [31:0]  out_index,
-  output logic [159:0] out_data
+  output logic [159:0] out_data,
+
+  // ANALYZER TAP
+  output logic         tap_valid,
+  output logic         tap_start,
+  output logic [31:0]  tap_index,
+  output logic [159:0] tap_pre_data,
+  output logic [159:0] tap_post_data
 );
 
   import karakul_pkg::*;
@@ -49,6 +55,9 @@ module karakul_injector (
 
   logic [BEAT_BITS-1:0] statistical_error;
   logic                 stat_step;
+  logic                 stage_stat_enable;
+  logic [20:0]          stage_stat_rate;
+  logic                 stage_seed_load;
 
   logic                 replay_begin;
   logic                 replay_beat;
@@ -78,10 +87,29 @@ module karakul_injector (
   logic                 use_ram;       // beat in stage is even, mask from the RAM output
   logic                 use_holding;   // beat in stage is odd, mask from the holding register
 
-  logic [BEAT_BITS-1:0]   mask_value;
+  logic [BEAT_BITS-1:0] mask_value;
+  logic [BEAT_BITS-1:0] injected_data;
 
   // STATISTICAL ERRORS
-  assign stat_step = in_valid & stat_enable;
+  // The generators serve the beat in the arrival stage, so they step on stage_valid and take the
+  // settings one cycle late. Every beat then meets the state and settings of its own input cycle.
+  // The seed needs no delay, because register writes are never in consecutive cycles and the seed
+  // still holds the loaded value in the cycle after seed_load.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_stat_enable <= 1'b0;
+      stage_seed_load <= 1'b0;
+    end else begin
+      stage_stat_enable <= stat_enable;
+      stage_seed_load <= seed_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_stat_rate <= stat_rate;
+  end
+
+  assign stat_step = stage_valid & stage_stat_enable;
 
   for (genvar symbol = 0; symbol < BEAT_SYMBOLS; symbol++) begin : generators
     localparam logic [31:0] SEED_OFFSET = 32'(symbol) * SEED_STRIDE;
@@ -95,13 +123,13 @@ module karakul_injector (
       .rst     (rst),
       .scan_en (scan_en),
       .step    (stat_step),
-      .load    (seed_load),
+      .load    (stage_seed_load),
       .seed    (seed),
-      .rate    (stat_rate),
+      .rate    (stage_stat_rate),
       .error   (error)
     );
 
-    assign statistical_error[SYMBOL_BITS*symbol +: SYMBOL_BITS] = stat_enable ? error : '0;
+    assign statistical_error[SYMBOL_BITS*symbol +: SYMBOL_BITS] = stage_stat_enable ? error : '0;
   end
 
   // REPLAY SEQUENCE
@@ -247,10 +275,12 @@ module karakul_injector (
 
   always_ff @(posedge clk) begin
     stage_index <= in_index;
-    stage_data <= in_data ^ statistical_error;
+    stage_data <= in_data;
   end
 
   // OUTGOING REGISTER
+  assign injected_data = stage_data ^ statistical_error ^ mask_value;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
@@ -264,8 +294,15 @@ module karakul_injector (
   end
 
   always_ff @(posedge clk) begin
-    out_index <= stage_index;
-    out_data <= stage_data ^ mask_value;
+    out_data <= injected_data;
   end
+
+  // ANALYZER TAP
+  // The post tap is the next value of out_data, so both taps have the latency of the arrival stage.
+  assign tap_valid = stage_valid;
+  assign tap_start = stage_start;
+  assign tap_index = stage_index;
+  assign tap_pre_data = stage_data;
+  assign tap_post_data = injected_data;
 
 endmodule

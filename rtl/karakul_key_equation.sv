@@ -11,6 +11,7 @@ module karakul_key_equation
   output logic                                   out_valid,
   output logic [INDEX_BITS-1:0]                  out_index,
   output logic [(CORRECTABLE+1)*SYMBOL_BITS-1:0] out_lambda,
+  output logic [4:0]                             out_length,  // LFSR length L, bit 4 set above 15
   output logic                                   dropped
 );
 
@@ -102,6 +103,7 @@ module karakul_key_equation
   // PROCESSING ELEMENTS
   logic [SYMBOL_BITS-1:0] delta [PROCESSORS+1];
   logic [SYMBOL_BITS-1:0] delta_next [PROCESSORS];
+  logic [5:0]             group_balance [GROUPS];
   logic                   array_enable;
 
   assign delta[PROCESSORS] = '0;
@@ -125,6 +127,7 @@ module karakul_key_equation
     );
 
     assign update = (discrepancy != '0) & ~balance[5];
+    assign group_balance[g] = balance;
 
     always_ff @(posedge group_clk) begin
       if (rst) begin
@@ -179,5 +182,12 @@ module karakul_key_equation
   for (genvar i = 0; i <= CORRECTABLE; i++) begin : g_lambda
     assign out_lambda[i*SYMBOL_BITS +: SYMBOL_BITS] = delta[CORRECTABLE+i];
   end
+
+  // LOCATOR LENGTH
+  // k ends at 30 - 2L, so L is 15 - k/2 while k is not negative
+  logic [5:0] final_balance;
+
+  assign final_balance = group_balance[CORRECTABLE/GROUP_SIZE];
+  assign out_length = {final_balance[5], ~final_balance[4:1]};
 
 endmodule

@@ -47,6 +47,7 @@ module karakul_lane_reader (
   } lock_state_t;
 
   localparam logic [7:0] OVERFLOW_LEVEL = 8'd120;
+  localparam logic [7:0] CAUGHT_UP_LEVEL = 8'd4;
 
   logic        hold;
   logic [3:0]  hold_delay;
@@ -79,10 +80,12 @@ module karakul_lane_reader (
   logic        expected;
   logic        expected_hit;
   logic        record;
+  logic        marker_first_word;
 
   logic [7:0]  marker_pointer;
   logic [7:0]  marker_age;
   logic [7:0]  marker_timer;
+  logic        marker_young;
   logic        marker_fresh;
 
   // RESET HANDSHAKE
@@ -270,8 +273,14 @@ module karakul_lane_reader (
   // A marker is recorded three stages after the read of the word behind it, so its pointer
   // subtracts the two marker reads and every read still in flight.
   assign record = match_valid & (state != SEARCH) & expected & expected_hit & ~overflow & ~rewind;
+  assign marker_first_word = match_valid & (state != SEARCH) & (position == marker_spacing - 18'd2)
+                             & ~overflow & ~rewind;
   assign marker_age = write_pointer - marker_pointer;
-  assign marker_ready = marker_fresh & locked;
+
+  // Both bounds are tested on the recorded marker from the cycle after its record, because a marker
+  // found deep in a backlog is already too old when it is recorded.
+  assign marker_young = (marker_age <= {1'b0, marker_window}) & (marker_timer <= marker_time);
+  assign marker_ready = marker_fresh & marker_young & locked;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -281,17 +290,29 @@ module karakul_lane_reader (
     end
   end
 
-  // The age is bounded in words and in time, since a lane whose clock stops stores no words
-  // and its marker would otherwise never grow old.
+  // A marker verified out of a backlog does not count for the start, because the start would send
+  // that backlog at the core rate, faster than the transmit FIFO takes it. The lane still locks, and
+  // the start waits for a marker that it reads within a few words of its writer.
   always_ff @(posedge clk) begin
     if (clear | overflow) begin
       marker_fresh <= 1'b0;
-      marker_timer <= '0;
     end else if (record) begin
-      marker_fresh <= 1'b1;
-      marker_timer <= '0;
-    end else if (marker_fresh) begin
-      marker_fresh <= (marker_age <= {1'b0, marker_window}) & (marker_timer <= marker_time);
+      marker_fresh <= occupancy <= CAUGHT_UP_LEVEL;
+    end else if (!marker_young) begin
+      marker_fresh <= 1'b0;
+    end
+  end
+
+  // The age is bounded in time as well as in words, since a lane whose clock stops stores no words
+  // and its marker would otherwise never grow old. The time runs from the read of the expected
+  // marker's first word, two words before the record, because a clock that stops inside the marker
+  // delays the record but not the age. The timer stops past the limit so that it never wraps.
+  always_ff @(posedge clk) begin
+    if (clear | overflow) begin
+      marker_timer <= '1;
+    end else if (marker_first_word) begin
+      marker_timer <= 8'd4;    // read three cycles before this stage
+    end else if (marker_timer <= marker_time) begin
       marker_timer <= marker_timer + 8'd1;
     end
   end

@@ -7,6 +7,7 @@ module karakul_tx_fifo (
   input  logic         in_valid,
   input  logic         in_start,
   input  logic [159:0] in_data,
+  input  logic         in_aligned,
   output logic         underflow_event,
   output logic         overflow_event,
   output logic         started,
@@ -25,9 +26,9 @@ module karakul_tx_fifo (
 
   localparam int DEPTH = 16;
   localparam int POINTER_BITS = 5;
-  // The two pointer crossings hide about nine entries between them, so a level of 3 as seen by the
-  // read side (about 7 entries in fact) leaves room for lane wander of 3 words in either direction.
-  localparam int START_LEVEL = 3;
+  // A level of 6 as seen by the read side holds about 9 entries at line rate, in the middle of the
+  // range between underflow and overflow that the two crossings leave.
+  localparam int START_LEVEL = 6;
   localparam int POINTER_STAGES = 3;
 
   // STORAGE
@@ -51,6 +52,8 @@ module karakul_tx_fifo (
   logic                    underflow_toggle_synced;
   logic                    underflow_toggle_seen;
   logic                    started_synced;
+  logic                    run_opening;
+  logic                    first_start;
 
   // TRANSMIT SIDE STATE
   logic                    tx_rst;
@@ -68,6 +71,8 @@ module karakul_tx_fifo (
   logic                    available;
   logic                    head_start;
   logic [BEAT_BITS-1:0]    head_data;
+  logic                    first_start_synced;
+  logic                    level_reached;
   logic                    tx_started;
   logic                    begin_read;
   logic                    discard;
@@ -181,6 +186,26 @@ module karakul_tx_fifo (
     end
   end
 
+  // After an alignment start the aligner sends its buffered words at the core rate, so the FIFO fills
+  // several entries beyond its line-rate level while they last. The read side therefore begins the
+  // first codeword of a run as soon as it sees it, and the occupancy settles where it does after any
+  // other start. The flag tells it whether the last start entry written opens a run.
+  always_ff @(posedge clk) begin
+    if (rst | ~in_aligned) begin
+      run_opening <= 1'b1;
+    end else if (in_valid & in_start) begin
+      run_opening <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | core_held) begin
+      first_start <= 1'b0;
+    end else if (write_enable & in_start) begin
+      first_start <= run_opening;
+    end
+  end
+
   // Entries have no reset and their gates leave rst out, because the read side can still be
   // sending them in the cycles before it sees a core reset.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : entries
@@ -239,13 +264,22 @@ module karakul_tx_fifo (
   // Forced low while held, because the read side learns of a core reset a few cycles late
   assign started = started_synced & ~core_held;
 
+  // The flag passes one stage fewer than the write pointer, so it is seen before the entry it belongs to
+  karakul_sync #(.WIDTH(1), .STAGES(2)) first_start_sync (
+    .clk (tx_clk),
+    .rst (tx_rst),
+    .d   (first_start),
+    .q   (first_start_synced)
+  );
+
   // READ SIDE
   assign occupancy = write_pointer_seen - read_pointer;
   assign available = occupancy != '0;
   assign head_start = entry_start[read_pointer[3:0]];
   assign head_data = entry_data[read_pointer[3:0]];
 
-  assign begin_read = ~tx_started & (occupancy >= POINTER_BITS'(START_LEVEL)) & head_start;
+  assign level_reached = first_start_synced | (occupancy >= POINTER_BITS'(START_LEVEL));
+  assign begin_read = ~tx_started & available & head_start & level_reached;
   assign discard = ~tx_started & available & ~head_start;
   assign read = (tx_started & available) | begin_read;
   assign underflow = tx_started & ~available;

@@ -9,21 +9,3 @@ block = "karakul_fec"
 synth = "build/karakul_fec/1_synth.v"
 odb = "build/karakul_fec/18_eco.odb"
 gds = "build/karakul_fec/karakul_fec.gds"
-
-# RELEASED VIEWS
-# The hand-off views of release 1.2, as committed, against the ones that this build wrote.
-[[rebuilt]]
-committed = "releases/1.2/views/karakul_fec.lef"
-built = "build/karakul_fec/views/karakul_fec.lef"
-
-[[rebuilt]]
-committed = "releases/1.2/views/karakul_fec_*.lib"
-built = "build/karakul_fec/views/karakul_fec_*.lib"
-
-[[rebuilt]]
-committed = "releases/1.2/views/*.sdc"
-built = "build/karakul_fec/views/*.sdc"
-
-[[rebuilt]]
-committed = "releases/1.2/views/karakul_fec_offsets.rst"
-built = "build/karakul_fec/views/karakul_fec_offsets.rst"

@@ -81,8 +81,9 @@ from = [
   "tx_fifo.core_handshake.peer_echo_reg",
   "tx_fifo.started_sync.d_reg",
   "tx_fifo.underflow_sync.d_reg",
+  "tx_fifo.first_start_reg",
 ]
-reason = "Gray pointers, reset handshake flags and their echoes, the FIFO start level and the underflow toggle. The lane write pointers, the flags, the echoes and the start level pass two flops, and the FIFO pointers and the underflow toggle pass three"
+reason = "Gray pointers, reset handshake flags and their echoes, the FIFO start level, the run-opening flag and the underflow toggle. The lane write pointers, the flags, the echoes, the start level and the run-opening flag pass two flops, and the FIFO pointers and the underflow toggle pass three"
 
 [[crossing]]
 scheme = "qualified"

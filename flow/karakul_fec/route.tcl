@@ -21,3 +21,10 @@ set eco_hold_cell HB1xp67_ASAP7_75t_L
 set eco_hold_step_ps 12                 ;# a little under one cell's delay at FF, so that the count rounds up
 set eco_hold_setup_room_ps 60           ;# setup slack at SS that each cell needs
 set eco_clock_slew_ps 55                ;# register clock pins at TT, against sign-off's 60 ps
+
+# SLEW ON ROUTED WIRES
+# repair_design judges slew by its placement estimate, and run P17 signed off with 314.9 ps at FF against the
+# kit's 320 ps. Pins over 320 ps less the 10% repair margin on the extracted parasitics get a buffer of their
+# own on the routed database (4 in the base of run P35).
+set routed_slew_target_ps 288
+set routed_slew_buffer BUFx6f_ASAP7_75t_L
