@@ -147,8 +147,11 @@ marker codeword that all four have verified, normally the one at which the last 
 they deliver one beat of 16 symbols whenever every lane has a word. The first codeword after the start is
 a marker codeword with codeword index 0. A verified marker counts for the start only while it is at most W words
 old, with W = 17 x ``MARKER_PERIOD`` + 4 words or 108 words where that is less, and at most 1.5 W core
-cycles old. If the lane clocks stop for longer, the start waits for the next marker that all four
-verify. A loss of lock on any lane, a lane reset or a core reset stops the
+cycles old, counted from the lane's read of the marker's first word. Both bounds hold from the cycle in
+which the marker is verified. A marker also counts only if its lane verified it with at most 4 unread words
+behind it, so a lane that reads out a backlog (after another lane's clock stopped, say) keeps lock and
+waits for a marker that it reads as it arrives. If the lane clocks stop for longer, the start waits for
+the next marker that all four verify. A loss of lock on any lane, a lane reset or a core reset stops the
 stream, and alignment starts again.
 
 A lane whose buffer holds 120 or more unread words has fallen too far behind the others. Its unread
@@ -186,11 +189,15 @@ and only a core reset ends it.
 Transmit lanes
 --------------
 
-The transmit lanes send zeros until the read side sees 3 beats buffered (about 7 in fact, because
-its view of the write pointer arrives through a synchronizer) and the next beat to send begins a codeword.
-They then send one beat per ``tx_clk`` cycle. The buffer holds 16 beats. If it runs empty, the
+The transmit lanes send zeros until the next beat to send begins a codeword and the read side sees 6
+beats buffered (8 to 10 in fact, because its view of the write pointer arrives through a synchronizer).
+The first codeword after an alignment start is sent as soon as the read side sees it, because the
+aligner then delivers the words that the lanes buffered at the core rate and fills the buffer behind it.
+They then send one beat per ``tx_clk`` cycle. The buffer holds 16 beats, and at every kind of start
+(alignment, transmit reset, restart after an underflow) it takes at least 2 words (3.0 ns) of ``tx_clk``
+phase movement either way without an underflow or overflow. If it runs empty, the
 underflow is counted in ``TX_UNDERFLOW``, zeros are sent, and transmission restarts at a codeword
-boundary once the read side sees 3 beats buffered again. A run of dropped beats counts as one event, and a beat that
+boundary once the read side sees 6 beats buffered again. A run of dropped beats counts as one event, and a beat that
 begins a codeword while the buffer is still full extends the run. If a beat arrives while the buffer is full, that beat and every
 beat up to the next codeword start are dropped, and ``TX_OVERFLOW`` counts one event. After a start the
 transmitted words are the received stream XOR the injected errors, in order, with nothing repeated.
@@ -200,8 +207,9 @@ Analyzer
 
 The analyzer takes the stream before injection (``TAP_POST`` = 0) or after it (``TAP_POST`` = 1). For each
 codeword it computes the 30 syndromes, solves the key equation and searches the 544 positions for roots of
-the error locator. A codeword with n roots, where n equals the degree of the locator, is correctable with
-n corrected symbols (n = 0 to 15). Any other codeword is uncorrectable. The counters of a codeword are
+the error locator. A codeword is correctable with n corrected symbols (n = 0 to 15) when the LFSR length L
+of its syndromes is n, the locator has degree n, and the search finds n roots at positions 0 to 543. Only
+then does a pattern of 15 or fewer symbol errors give its syndromes. Any other codeword is uncorrectable. The counters of a codeword are
 updated at most 80 core cycles after its last symbol reaches the analyzer. The analyzer takes one codeword
 every 34 core cycles, which is faster than the line (one every 51.2 cycles), so ``SKIPPED_CW`` stays at zero
 at 16 Chien positions.
@@ -459,7 +467,8 @@ a to a+N-1, and every word of that range must exist and allow the access.
 Fields not listed read as 0 and ignore writes. A ``MARKER_PERIOD`` outside 2 to 4096 is rejected with
 ADDRESS. The whole 32-bit word must lie in that range. Counters are 32 bits wide and stop at
 0xFFFFFFFF. New values of ``CONTROL`` fields take effect in the cycle after the write, in mid-codeword
-if the stream is running.
+if the stream is running. A ``TAP_POST`` change passes every beat to the analyzer once, from one tap or
+the other, so the codeword in flight is counted as any other.
 
 ``MASK`` word 0x1000 + 512m + b is beat b of mask RAM m. A mask request must start at an even address,
 cover an even number of words and stay within one mask RAM. Each even and odd pair is one 64-bit RAM word,

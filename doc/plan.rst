@@ -108,9 +108,11 @@ lock to them.
 The key-equation solver is the reformulated inversionless Berlekamp-Massey algorithm of Sarwate and
 Shanbhag ("High-speed architectures for Reed-Solomon decoders", IEEE Transactions on VLSI Systems,
 2001). Its 3t+1 = 46 identical processing elements update in one cycle, and the error locator comes out
-of elements 15 to 30 after 2t = 30 iterations, with no inversion on the way. A codeword is correctable
-with n corrected symbols when the Chien search finds exactly n roots at positions 0 to 543, n being the
-degree of the locator. Any other codeword is uncorrectable. The analyzer needs no error values, so there
+of elements 15 to 30 after 2t = 30 iterations, with no inversion on the way. The solver's k register
+ends at 30 - 2L, which gives the LFSR length L of the syndromes, and L travels with the locator to the
+Chien search. A codeword is correctable with n corrected symbols when L = n is at most 15, the locator
+has degree n and the search finds exactly n roots at positions 0 to 543. Any other codeword is
+uncorrectable, including a locator of lower degree than L, which no pattern of 15 or fewer errors gives. The analyzer needs no error values, so there
 is no Forney stage.
 
 Area by unit
@@ -240,6 +242,21 @@ because the earliest lane waits in its RAM for the latest. The other 32 words co
 write pointer reaches the core through two flops (up to 3 words), the read pointer goes back for the
 overflow check (another 3), and the reader pipeline holds 2, which leaves 24 words (36 ns) of margin.
 
+Marker age
+~~~~~~~~~~
+
+A verified marker counts for the start while it is at most W words old by its lane's write pointer and
+its lane's timer is at most ``marker_time`` = W + W/2 core cycles. The timer starts when the lane reads
+the marker's first word, two words before the record, so that a lane clock that stops inside a marker
+delays the record but not the age, and both bounds apply from the cycle of the record. With 96 words of
+skew at 1.0 GHz the ratio bench leaves 7 cycles of the time bound at ``MARKER_PERIOD`` 6 and 10 cycles at
+8 and 32, and 6 and 8 words of the word bound, so at period 6 the time bound now nearly governs.
+
+A marker also counts only if its lane verified it with at most 4 unread words. After a stop of the
+stream the locked lanes read out their backlog at the core rate, and a start from a marker found in that
+backlog sends the backlog on at the core rate, faster than the transmit FIFO drains it. Such a lane keeps
+lock and waits for a marker that it reads as it arrives.
+
 Masks
 ~~~~~
 
@@ -344,18 +361,17 @@ Transmit FIFO
 -------------
 
 The FIFO has 16 entries of 160 data bits and a start bit, stored in flops written on the core clock. The
-read side on ``tx_clk`` sends zeros until it starts. It starts when its synchronized view of the
-occupancy reaches the start level of 3 and the entry at its read pointer is a codeword start, and it
-discards entries without the start bit at the head until then. Once started it reads one entry per
-``tx_clk`` cycle.
+read side on ``tx_clk`` sends zeros until it starts, and discards entries without the start bit at the
+head until then. It starts when the entry at its read pointer is a codeword start and its synchronized
+view of the occupancy reaches the start level of 6, or at once when that codeword opens an alignment
+run. Once started it reads one entry per ``tx_clk`` cycle.
 
 The write and read rates are equal on average. The core stream follows the latest lane, and all lanes and
 ``tx_clk`` come from the same far-end clock, so occupancy only moves with phase. Four terms move it. The
 figures are in beats, one beat being one ``tx_clk`` cycle of 1.506 ns.
 
 - Write pointer seen late by the read side. Three synchronizer flops, the Gray decode and the start
-  register make the read side's view about 4 beats old, so the real occupancy when reading starts is
-  about 7, not 3.
+  register make the read side's view about 3 beats old, so a line-rate start holds 8 to 10 entries.
 - Read pointer seen late by the write side. Three core flops and the full register make the write side's
   view about 3 reads old, so the write side sees about 3 more entries than there are.
 - Write jitter. A beat leaves the aligner when all four deskew RAMs hold a word, which the core learns on
@@ -365,32 +381,20 @@ figures are in beats, one beat being one ``tx_clk`` cycle of 1.506 ns.
   delay shrinks against lane 0 by w words, the core writes w extra beats and occupancy rises by w. If it
   grows, occupancy falls by w.
 
-The two crossings and the jitter hide about 9 of the 16 entries, which leaves about 7 for wander in both
-directions together. Each step down in the start level moves one word of margin from the lower side to
-the upper side. The first design used a level of 6, and the bench run ``test=line_rate`` overflowed when
-the latest lane moved 2 words earlier. We measured the margins with that run at several levels:
+Starts come in two kinds. After a transmit reset or an underflow the beats arrive at the line rate, and
+the start level alone sets the occupancy. After an alignment start the aligner first delivers the words
+that the lanes buffered while it waited, at the core rate, so the FIFO keeps filling for a while after
+reading starts. A level that suits one kind then leaves the other off centre (a level of 3 held about 7
+entries after an alignment start but 5 to 6 after a transmit reset, which underflowed 2.3 ns early). The
+write side therefore marks the first codeword start of each alignment run, the flag crosses in two flops,
+one fewer than the write pointer, so the read side sees it ahead of its entry, and that codeword is read
+as soon as it is seen. The burst then settles the occupancy at 9 to 11 entries, close to the 8 to 10 of a
+line-rate start. The tolerance at each kind of start is in the verification notes, and it is at least 2
+words (3.0 ns) either way everywhere. Deeper margins need a deeper FIFO, at 2,600 flops for each further
+16 entries.
 
-.. list-table:: Lane wander passed by ``test=line_rate`` (words)
-   :header-rows: 1
-
-   * - Start level
-     - Later (occupancy falls)
-     - Earlier (occupancy rises)
-   * - 6
-     - 3
-     - fails at 2
-   * - 5
-     - 3
-     - fails at 2
-   * - 4
-     - 4
-     - 2, fails at 3
-   * - 3
-     - 4
-     - 3
-
-We take 3, which tolerates 3 words (4.5 ns) of wander either way. Deeper margins need a deeper FIFO,
-at 2,600 flops for each further 16 entries.
+A lane whose clock runs at the core rate never drains a backlog, so with lane clocks at 1.0 GHz (the
+bench's throughput run, not a line rate) an alignment start has no burst and holds only 4 entries.
 
 Beyond those margins the FIFO fails in a defined way.
 
@@ -416,10 +420,15 @@ core area, the core needs 17,444 / 0.52 = 33,546 um2, which is 183 um on a side.
 outline is set again from the first synthesis, and the positions below scale with it.
 
 At RTL freeze the routed run P8 held 12,314.7 um2 of standard cells with taps, so 52% with the macros
-asks for a core of 37,997 um2, about 194.9 um square. The flow derives it from each synthesis: the mapped
-cell area plus the scan twins of every flop, 5% more for repair, tree and hold buffers (what P8 added after
-synthesis), the taps, and the macros, all over 0.52. The frozen RTL gives a core of 193.54 x 196.56 um and,
-with the 2.16 um margin, a die of 197.86 x 200.88 um (39,746 um2).
+asks for a core of 37,997 um2, about 194.9 um square. Releases 1.0 to 1.2 derived the outline from each
+synthesis: the mapped cell area plus the scan twins of every flop, 5% more for repair, tree and hold
+buffers (what P8 added after synthesis), the taps, and the macros, all over 0.52. That gave a core of
+193.54 x 196.56 um and, with the 2.16 um margin, a die of 197.86 x 200.88 um (39,746 um2).
+
+Every tile on the chip takes that slot, so the outline is now fixed. ``flow/lib/outline.tcl`` takes the
+die from the block setup, the macro places are a table of those lower-left corners and orientations, and
+every signal pin takes the layer and shape of release 1.3's abstract. The floorplan check still holds
+utilization at placement to 0.49 to 0.525.
 
 Macros
 ~~~~~~
@@ -770,7 +779,9 @@ Speed grade at 1,100 MHz
 ------------------------
 
 The 1,100 MHz grade (``karakul_fec_1100``) is a second implementation of release 1.3 with ``core_clk`` at
-0.909 ns. It must drop into the slots of the 1.0 GHz tile, so it keeps that tile's die (197.86 x
+0.909 ns. It is built from the sources of commit 073e220, which are the frozen RTL of release 1.2 with
+the counter interval patch, before the decoder, lane reader, transmit FIFO and tap mends of the current
+sources. Its figures below are of that RTL, and ``make signoff`` at that commit rebuilds it. It must drop into the slots of the 1.0 GHz tile, so it keeps that tile's die (197.86 x
 200.88 um), core, pins and pin order, macro places and orientations, power grid and clock entry at the
 southwest corner. The lane and transmit clocks, the scan shift clock and every other budget stay as they
 are, utilization included. The macro powers of the IR-drop budget are taken 10% higher (4.4, 6.6 and

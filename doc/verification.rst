@@ -4,7 +4,7 @@ Karakul-FEC verification
 The top-level testbench ``karakul_fec_tb`` drives the real ports of ``karakul_fec`` and checks every
 output against expectations that it builds from the Karakul-FEC interface. It does not look inside the
 design. Twelve runs, selected with ``+test=NAME``, cover normal traffic, the injector modes, the log, the
-three reset domains and the configuration channel. Together they take about 5 s of Verilator time.
+three reset domains and the configuration channel. Together they take about 6 s of Verilator time.
 
 Bench structure
 ---------------
@@ -33,6 +33,14 @@ comes from ``+period_ns``. The lanes and the FIFO can be held by dropping the sa
 every lane clock and on ``tx_clk``, which leaves every word in place and stops the stream in
 mid-codeword. Dropping edges on some clocks only steps the lane delays against each other.
 
+A lane clock can also stop while its far end goes on, as when a recovered clock drops out. The words
+sent during the stop are then lost, and the lane resumes at the word the far end is sending. ``tx_clk``
+can drift against the lanes by a given number of picoseconds per cycle, applied in whole picoseconds, and
+every clock can take a one-off phase step.
+
+Two runs change the line in mid-run. Every lane is held in reset while the marker period, the error plan
+and the skew change, and the lanes leave reset once every pin carries the new line, with bit offset 0.
+
 The bench programs ``MARKER_PERIOD`` while the lanes are still in reset, because a lane that finds a
 marker at the reset value of 4096 waits 139,264 words for the next one. After a core reset it holds the
 reset until every lane is at least 70 words away from its next marker, for the same reason. The lanes
@@ -60,6 +68,11 @@ Checks
   the fourth core edge of a reset.
 - At time zero the bench compares its encoder, markers, generators and analyzer model with
   ``tests/cases``, written by the reference model.
+- The two decoder cases of ``tests/cases`` are error patterns on the 30 parity positions that no pattern
+  of 15 or fewer symbols explains, although the locator has as many roots as its degree. The bench plants
+  one of them on a clean codeword and, since it has more than 15 nonzero symbols, expects that codeword
+  to be uncorrectable. The reference model's self-test checks the same kind of pattern against a plain
+  Berlekamp-Massey.
 
 Any mismatch prints ``BENCH FAIL`` with the run, the detail and the time, and ends the run. Each run has
 its own watchdog.
@@ -81,18 +94,25 @@ Runs
      - Covers
    * - ``clean``
      - ``MARKER_PERIOD`` 6, lanes swapped, 88 words of skew, offsets up to 11 bits, 0 to 15 errors per
-       codeword, analyzer tap moved in mid-stream. Two and then three markers of one lane damaged. Last,
-       pin 1 is reset and relocks while pin 0 drops 70 words behind, and every lane clock stops for 58
-       edges once pin 2 has verified the marker at which pin 1 locks.
+       codeword, analyzer tap moved in mid-stream. Two and then three markers of one lane damaged. Eight
+       ``CONTROL`` writes move the tap in mid-codeword in both directions, each a few cycles later in its
+       codeword than the one before, and a ninth lands while every clock is held. Last, pin 1 is reset and
+       relocks while pin 0 drops 70 words behind, and every lane clock stops for 58 edges once pin 2 has
+       verified the marker at which pin 1 locks.
      - each lane locks on the marker that the search dwell of ``MARKER_PERIOD`` x 34 + 34 words per
        offset predicts. Every transmit word, counters, log of 15-error codewords, registers. Lock kept
-       after two missed markers and lost after three. The marker of pin 2 is then about 175 core cycles
-       old, past the 1.5 W = 159 allowed, so the stream must start at the next marker.
+       after two missed markers and lost after three. Counters and log right after the tap switches, so
+       that no beat is seen twice or missed. The marker of pin 2 is then about 175 core cycles old, past
+       the 1.5 W = 159 allowed, so the stream must start at the next marker.
      - lanes and alignment, analyzer
    * - ``uncorrectable``
      - reference codewords with ``MARKER_PERIOD`` 8, 16 to 20 errors in every eighth codeword. The log is
-       emptied and logging turned off and on while the lanes are stopped.
-     - counters, ``LOG_COUNT``, every log entry
+       emptied and logging turned off and on while the lanes are stopped. Last, a clean line at
+       ``MARKER_PERIOD`` 3 with ``CONTROL`` at its reset value and log threshold 1 carries the two decoder
+       cases one at a time, each after a write of 0x100 to ``COUNTER_CONTROL`` and before a write of 0x1.
+     - counters, ``LOG_COUNT``, every log entry. Each decoder case counts in ``TOTAL_CW`` and
+       ``UNCORRECTED_CW`` alone and is logged with bit 36 set, and every other codeword of its interval
+       counts with n = 0.
      - analyzer, logger
    * - ``statistical``
      - ``STAT_RATE`` 11565 (about 6 errors per codeword) with seed 0x2545F491, tap after injection
@@ -121,18 +141,29 @@ Runs
      - two pins carrying the same logical lane until one is reset and corrected, then each lane reset
        alone in mid-traffic, spanning one of its markers, then a one-cycle reset on each lane and two in
        quick succession on lane 0. Then a one-cycle reset of pin 0 in test mode (``scan_en`` at 0) on the
-       edge before one of its markers. Last, the latest lane is held back by 140 words.
+       edge before one of its markers. Then the latest lane is held back by 140 words. Last, a clean line
+       at ``MARKER_PERIOD`` 2 (W = 38 words) with 16 words of skew. ``rx_clk2`` stops for 173 ns right
+       after word 1 of a marker codeword while the stream runs. Then pins 0, 3 and 1 in turn are reset
+       and lock last, and each one's clock stops right after word 1, 2 or 3 of the marker at which it
+       locks, for 150, 400 and 650 ns. The words of every stop are lost.
      - no alignment while two pins share a logical lane, lock lost during the reset, the marker ignored
        during the reset, the first word after the two synchronizer edges taken (a marker placed there
        gives lock on the next one), realignment, counters of every RUN. In test mode the marker right
        after the one-cycle reset is the first word taken and gives lock on the next one. The earliest lane
-       loses lock at 120 unread words.
+       loses lock at 120 unread words. After every lane clock stop the next start pairs no stale marker,
+       so that no beat of the new RUN mixes codewords, and every codeword of that RUN counts with n = 0.
+       When the stream is still aligned as a clock returns, the words that the stopped lane delivers
+       until its loss of lock are not compared, counted or logged.
      - R9, R12
    * - ``reset_tx``
      - a long tx reset, then four one-cycle pulses at different points of the codeword, each followed by
-       a drain of the FIFO
+       a drain of the FIFO. Then eight restarts after tx resets of 1 cycle, six random widths and 200
+       cycles, with lane phases and the first ``tx_clk`` phase drawn from the simulator seed and
+       ``tx_clk`` stepped by an eighth of its period at each reset. After each restart ``tx_clk`` moves 2
+       words early at 2.5 ps a cycle and back, then 2 words late and back.
      - zeros during the reset, ``TX_STARTED`` low, a restart at a later codeword, no old beat sent after
-       a drain, analyzer counters unaffected
+       a drain, analyzer counters unaffected. No underflow or overflow during the wander, every transmit
+       word, and ``TX_UNDERFLOW`` and ``TX_OVERFLOW`` unchanged after each restart and each wander.
      - R9, R12
    * - ``reset_core``
      - core reset inside a mask write whose payload beats carry a valid write header in bits 62:0, then
@@ -155,10 +186,12 @@ Runs
      - R8, R14, configuration
    * - ``throughput``
      - every clock at the core period, one error in most codewords, log threshold 1. Pin 1 has a 1-bit
-       offset and locks a marker after the others, while pin 2 trails it by 46 words.
+       offset and locks a marker after the others, while pin 2 trails it by 46 words. Later, eight tap
+       switches in mid-codeword at one beat a cycle, and one while every clock is held.
      - prints ``FIGURE analyzer_cycles_per_codeword`` from two reads of ``TOTAL_CW``. Logging stops at
        256 entries, and all 256 are compared. The first start must wait until pin 2 has verified the
-       marker at which pin 1 locked, which the transmit check shows.
+       marker at which pin 1 locked, which the transmit check shows. Counters right after the tap
+       switches.
      - analyzer rate
    * - ``workload``
      - line rate at the constraint periods, statistical errors, tap after injection, counters read
@@ -170,6 +203,25 @@ The throughput run measures the cycles between the two ``TOTAL_CW`` reads and di
 returned by the second, rounded to the nearest cycle. At 16 Chien positions the line then delivers a
 codeword every 34 cycles, so 34 is expected. Below 16 positions the run skips codewords by design, and it
 then checks only that ``TOTAL_CW`` and ``SKIPPED_CW`` add up.
+
+The lane clock stops in ``reset_rx`` last 150 to 650 ns, well past 1.5 W = 57 core cycles at
+``MARKER_PERIOD`` 2. None of them loses a whole number of marker spacings (68 words), so the stopped lane
+always misses its next markers and must lock again before the stream can start. A lane that has taken
+word 2 or 3 of marker g can record g before its clock stops, and the stream may then start at g and
+stall. The bench reads ``STATUS`` during each stop, and only a stream that is still aligned when the
+clock returns may go on with the stopped lane's later words. A start after the return must never use g.
+
+The margin that a transmit restart leaves moves with the phase of ``tx_clk`` by up to a word. On a FIFO
+that restarts too low, only some phases show it, and on some lane phases only about an eighth of the
+period. ``reset_tx`` therefore steps ``tx_clk`` through its period in eighths. The amplitude of the
+wander is 2 words unless ``+tx_wander_words=N`` sets it, so a run with a larger value measures the
+tolerance.
+
+Measured that way on the current sources, ``reset_tx`` passes with ``+tx_wander_words=4`` (6.0 ns either
+way) at seeds 1 to 3 and fails at 5, with ``tx_clk`` 7.2 and 7.5 ns early at seeds 1 and 3 and a
+transmit mismatch at seed 2. After an alignment start, ``line_rate`` and the ratio bench's
+``fifo_wander`` pass 3 words either way. A restart after an underflow uses the same start rule as a
+transmit reset, and no run measures it on its own.
 
 What is not checked
 -------------------
@@ -246,11 +298,12 @@ On the current RTL all twelve runs pass.
 Speed grade bench
 -----------------
 
-The 1,100 MHz grade runs the testbench above at 0.909 ns, from its design file, on the grade's patched
-copy of the RTL. Because that bench skews no lane past 88 words, the grade has a bench of its own,
-``karakul_ratio_tb`` in ``tests/grade_ratio/``, which ``make grade-ratio-bench`` builds with Verilator
-and runs at 0.909 ns and, as a control, at 1.0 ns. It takes the bench's packages and line model as they
-are, and reads the grade's RTL and the kit's RAM models with plain writes.
+The testbench above skews no lane past 88 words, so a bench of its own, ``karakul_ratio_tb`` in
+``tests/ratio/``, runs the 96-word skew limit, the marker time bound and the transmit FIFO's wander at the
+ratio of the core clock to the lane and transmit clocks. ``make ratio-bench`` builds it with Verilator and
+runs it at 1.0 ns, in CI and beside sign-off. It takes the bench's packages and line model as they are,
+and reads the RTL and the kit's RAM models with plain writes. The 1,100 MHz grade ran the same bench at
+0.909 ns on its own sources (commit 073e220).
 
 .. list-table::
    :header-rows: 1
@@ -266,9 +319,10 @@ are, and reads the grade's RTL and the kit's RAM models with plain writes.
        every transmit word, the counters, the log and ``TX_UNDERFLOW`` and ``TX_OVERFLOW`` at 0
    * - ``test=marker_expiry``
      - at ``MARKER_PERIOD`` 3 and 7, the early lanes' clocks stopped once they have recorded a marker,
-       so that the late lane records it a few core cycles under the grade's count, and in a second
-       alignment a few cycles over it, with every marker well inside W words
-     - the start at the late lane's lock marker under the count, and at the next marker group over it
+       so that the late lane records it about 2.5 core cycles inside the time bound, and in a second
+       alignment about 3.5 cycles past it, with every marker well inside W words
+     - ``marker_time`` at W + W/2, the first lane's ``marker_timer`` at 6 in the cycle of its own record,
+       the start at the late lane's lock marker inside the bound, and at the next marker group past it
    * - ``test=fifo_wander``
      - line rate, ``tx_clk`` at four phases a quarter lane cycle apart, each reached by a core reset, and
        at each a drift of 3 words late and back and 3 words early and back
@@ -277,16 +331,24 @@ are, and reads the grade's RTL and the kit's RAM models with plain writes.
      - as ``fifo_wander``, with each phase reached by a transmit reset
      - as ``fifo_wander``
 
-The expiry case was added for a surviving mutant of the grade's mutation run, ``marker_time[5]`` stuck
-at 1 where the lane readers compare their timers. Bit 5 is 1 in the counts of W = 106 and 108, which
-every other run uses. At ``MARKER_PERIOD`` 3 the count is 88, and a copy of the RTL with that mutant
-fails the case at both periods (the marker 93 cycles old still counts) while the real RTL passes. The
-case sits 2 to 3 cycles under and 3 to 4 over the count, so it does not tell ``<`` from ``<=``.
+The time bound runs from the read of a marker's first word, while the expiry case controls the spread
+between the first and the last lane's record of that marker. A lane that reads its words as they
+arrive records the marker two words, or 3 core cycles at 1.0 ns, after the match stage sees the first
+word, so its timer reads 6 in the cycle of the record. The late lane's marker counts from the cycle
+after its own record, when the first lane's timer reads the spread plus 7. The largest spread that still
+starts is therefore ``marker_time`` - 7, which is 75 cycles at ``MARKER_PERIOD`` 3 (W = 55) and 155 at 7
+(W = 108). The case measures spreads of 73 and 78 cycles at period 3 and 153 and 159 at period 7. It
+runs at 1.0 ns only, since the timer value at a record depends on the core period.
+
+A copy of the RTL whose timer starts at the record fails the case at both periods on the timer check, and
+with that check and the settings check taken out it still fails, because the start past the bound comes at
+the late lane's lock marker. A ``marker_time`` one cycle too large is caught by the settings check alone,
+since the two alignments lie only 2 cycles inside and 3 to 4 cycles past the bound.
 
 The bench also prints the spread in core cycles between the earliest and the latest lane's record of a
-marker and the FIFO occupancy seen by each side, which the plan's clock ratio section quotes.
+marker, the first lane's ``marker_timer`` in the cycle after the last record against ``marker_time``, and
+the FIFO occupancy seen by each side. With 96 words of skew at 1.0 ns the timer leaves 7 cycles at
+``MARKER_PERIOD`` 6 and 10 cycles at 8 and 32, and the word bound 6 and 8 words.
 
-``test=fifo_restart`` fails at both periods. After a transmit reset the FIFO restarts at an occupancy
-of 5 to 6, and it underflows once ``tx_clk`` has moved 2.2 to 2.8 ns early, within the 3 words that the
-plan allows. The run is kept and listed in ``signoff/pending``, and the target passes only while that
-row lists it. Given an empty list (``RATIO_PENDING=/dev/null``), the target fails on that run.
+A run listed in ``signoff/pending`` under ``ratio-bench`` may fail, and the target fails when a listed
+run passes, so that the row is removed. No run is listed now.

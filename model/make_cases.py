@@ -6,8 +6,9 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from karakul_model import injector, lanes  # noqa: E402
-from karakul_model.reed_solomon import CODEWORD_SYMBOLS, CORRECTABLE, MESSAGE_SYMBOLS, analyze, encode  # noqa: E402
-from karakul_model.field import FIELD_SIZE  # noqa: E402
+from karakul_model.reed_solomon import (CODEWORD_SYMBOLS, CORRECTABLE, MESSAGE_SYMBOLS, PARITY_SYMBOLS,  # noqa: E402
+                                        analyze, encode, location, syndromes)
+from karakul_model.field import FIELD_SIZE, alpha_power, evaluate, inverse, multiply  # noqa: E402
 from karakul_model.tally import log_entry  # noqa: E402
 
 REPOSITORY = Path(__file__).resolve().parent.parent
@@ -22,6 +23,7 @@ REPLAY_ERROR_COUNTS = [3, 0, 15, 7, 1, 12, 5, 17, 9, 2, 11, 4, 6, 14, 8]
 REPLAY_TAIL_ERRORS = 2
 SEEDS = [0x00000001, 0x2545F491]
 GENERATOR_STEPS = 16
+PHANTOM_ERRORS = 7
 
 
 def result_record(result):
@@ -120,6 +122,98 @@ def replay_case(generator):
     return beats, results
 
 
+# DECODER FAILURE CASES
+# Each case is an error pattern on the 30 parity positions, coefficient i at position 543 - i. Its
+# syndromes have an LFSR length L that differs from the degree of the locator, so no pattern of 15 or
+# fewer symbols gives them, although the locator's roots match its degree.
+def polynomial_product(a, b):
+    product = [0] * (len(a) + len(b) - 1)
+    for i, x in enumerate(a):
+        for j, y in enumerate(b):
+            product[i + j] ^= multiply(x, y)
+    return product
+
+
+def berlekamp_massey(sequence):
+    """Shortest LFSR (length, connection polynomial with C_0 = 1) that generates the sequence."""
+    connection, previous = [1], [1]
+    length, shift, previous_discrepancy = 0, 1, 1
+    for step, value in enumerate(sequence):
+        discrepancy = value
+        for i in range(1, length + 1):
+            if i < len(connection):
+                discrepancy ^= multiply(connection[i], sequence[step - i])
+        if discrepancy == 0:
+            shift += 1
+            continue
+        scale = multiply(discrepancy, inverse(previous_discrepancy))
+        update = [0] * shift + [multiply(scale, c) for c in previous]
+        next_connection = [a ^ b for a, b in zip(connection + [0] * len(update), update + [0] * len(connection))]
+        if 2 * length <= step:
+            previous, previous_discrepancy = connection, discrepancy
+            length, shift = step + 1 - length, 1
+        else:
+            shift += 1
+        connection = next_connection
+    while len(connection) > 1 and connection[-1] == 0:
+        connection.pop()
+    return length, connection
+
+
+def parity_pattern(syndrome_targets):
+    """Coefficients e_0..e_29 with e(alpha^j) equal to the target S_j, from the Vandermonde system."""
+    rows = [[alpha_power(i * j) for i in range(PARITY_SYMBOLS)] + [syndrome_targets[j]]
+            for j in range(PARITY_SYMBOLS)]
+    for column in range(PARITY_SYMBOLS):
+        pivot = next(row for row in range(column, PARITY_SYMBOLS) if rows[row][column])
+        rows[column], rows[pivot] = rows[pivot], rows[column]
+        scale = inverse(rows[column][column])
+        rows[column] = [multiply(scale, value) for value in rows[column]]
+        for row in range(PARITY_SYMBOLS):
+            if row != column and rows[row][column]:
+                factor = rows[row][column]
+                rows[row] = [a ^ multiply(factor, b) for a, b in zip(rows[row], rows[column])]
+    return [rows[i][PARITY_SYMBOLS] for i in range(PARITY_SYMBOLS)]
+
+
+def parity_word(pattern):
+    word = [0] * CODEWORD_SYMBOLS
+    for i, value in enumerate(pattern):
+        word[CODEWORD_SYMBOLS - 1 - i] = value
+    return word
+
+
+def decoder_failure_cases(generator):
+    """Case a has the syndromes (S0, 0, ..., 0), so L = 1 and the locator has degree 0. Case b has L = 15
+    and a locator of degree 7 whose 7 roots are at the returned positions."""
+    scale = generator.randrange(1, FIELD_SIZE)
+    case_a = [scale]
+    for root_index in range(1, PARITY_SYMBOLS):
+        case_a = polynomial_product(case_a, [alpha_power(root_index), 1])
+    syndrome_values = syndromes(parity_word(case_a))
+    assert syndrome_values[0] and not any(syndrome_values[1:])
+    assert berlekamp_massey(syndrome_values)[0] == 1
+
+    while True:
+        phantoms = sorted(generator.sample(range(CODEWORD_SYMBOLS), PHANTOM_ERRORS))
+        locator = [1]
+        for position in phantoms:
+            locator = polynomial_product(locator, [1, location(position)])
+        targets = [generator.randrange(FIELD_SIZE) for _ in range(CORRECTABLE)]
+        for j in range(CORRECTABLE, PARITY_SYMBOLS):
+            value = 0
+            for i in range(1, PHANTOM_ERRORS + 1):
+                value ^= multiply(locator[i], targets[j - i])
+            targets.append(value)
+        if berlekamp_massey(targets) == (CORRECTABLE, locator):
+            break
+    case_b = parity_pattern(targets)
+    assert syndromes(parity_word(case_b)) == targets
+    for position in phantoms:
+        assert evaluate(locator, inverse(location(position))) == 0
+    return case_a, case_b, phantoms
+
+
 # GENERATOR VALUES
 def xorshift_values():
     lines = []
@@ -174,6 +268,17 @@ def main():
     write(output / "replay_results.hex", result_lines(replay_results, replay_notes))
 
     write(output / "xorshift.hex", xorshift_values())
+
+    case_a, case_b, phantoms = decoder_failure_cases(generator)
+    for pattern in (case_a, case_b):
+        assert sum(1 for value in pattern if value) > CORRECTABLE
+        assert analyze(parity_word(pattern)).uncorrectable
+    lines = ["// case a: syndromes S0 only, L = 1, locator of degree 0, coefficients 0 to 29"]
+    lines.extend(f"{value:03x}" for value in case_a)
+    lines.append("// case b: L = 15, locator of degree 7 with roots at positions "
+                 + " ".join(str(position) for position in phantoms) + ", coefficients 0 to 29")
+    lines.extend(f"{value:03x}" for value in case_b)
+    write(output / "decoder_cases.hex", lines)
     return 0
 
 

@@ -7,10 +7,12 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "karakul_pkg.sv"
 
 from karakul_model import field, injector, lanes, registers, tally  # noqa: E402
+from make_cases import berlekamp_massey, decoder_failure_cases, parity_word  # noqa: E402
 from karakul_model.reed_solomon import (CODEWORD_SYMBOLS, CORRECTABLE, GENERATOR, MESSAGE_SYMBOLS,  # noqa: E402
-                                analyze, correct, encode, syndromes)
+                                analyze, correct, encode, solve_key_equation, syndromes)
 
 TRIALS_PER_COUNT = 4
+FAILURE_TRIALS = 3
 failures = []
 
 
@@ -71,6 +73,35 @@ def test_decoder(generator):
         for _ in range(TRIALS_PER_COUNT):
             received, _ = add_errors(random_codeword(generator), count, generator)
             check(analyze(received).uncorrectable, f"{count} errors not detected")
+
+
+# An error pattern on the parity positions whose syndromes have L = 1 with a locator of degree 0, and
+# one with L = 15 and a locator of degree 7 that has 7 real roots. Neither has a solution of 15 or fewer
+# symbols, so both are uncorrectable.
+def test_decoder_failures(generator):
+    for _ in range(FAILURE_TRIALS):
+        case_a, case_b, phantoms = decoder_failure_cases(generator)
+        for name, pattern, length in (("a", case_a, 1), ("b", case_b, CORRECTABLE)):
+            received = parity_word(pattern)
+            check(berlekamp_massey(syndromes(received))[0] == length, f"case {name}: L is not {length}")
+            result = analyze(received)
+            check(result.uncorrectable, f"case {name}: taken as correctable with {result.count} symbols "
+                                        f"at {result.positions}")
+            check(correct(received) is None, f"case {name}: corrected")
+
+        # The locator of case b is a solution once its positions carry real errors
+        codeword = random_codeword(generator)
+        received = list(codeword)
+        for position in phantoms:
+            received[position] ^= generator.randrange(1, field.FIELD_SIZE)
+        check(analyze(received).positions == phantoms, "case b positions as real errors are not corrected")
+
+    # L of the solver against a plain Berlekamp-Massey
+    for count in range(0, 21, 2):
+        received, _ = add_errors(random_codeword(generator), count, generator)
+        values = syndromes(received)
+        solved = solve_key_equation(values)
+        check(len(solved) == 3 and solved[2] == berlekamp_massey(values)[0], f"L of {count} errors")
 
 
 # MARKERS AND LANES
@@ -245,7 +276,7 @@ def test_addresses(generator):
 def main():
     generator = random.Random(0x4B46)
     for test in (test_field, test_decoder, test_lanes, test_injector, test_tally, test_counter_control,
-                 test_addresses):
+                 test_addresses, test_decoder_failures):
         before = len(failures)
         test(generator)
         print(f"{test.__name__}: {'PASS' if len(failures) == before else 'FAIL'}")

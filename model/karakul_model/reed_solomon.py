@@ -55,7 +55,7 @@ def solve_key_equation(syndrome_values):
     """Reformulated inversionless Berlekamp-Massey (Sarwate and Shanbhag), one iteration per step.
 
     Returns the locator Lambda_0..Lambda_15 and the evaluator Omega_0..Omega_14, both scaled by the
-    same nonzero constant.
+    same nonzero constant, and the LFSR length L of the syndromes.
     """
     t = CORRECTABLE
     delta = list(syndrome_values) + [0] * t + [1]
@@ -77,9 +77,11 @@ def solve_key_equation(syndrome_values):
             step_count += 1
         delta = delta_next
 
+    # The step count ends at 2t - 2L
     locator = delta[t:2 * t + 1]
     evaluator = delta[0:t]
-    return locator, evaluator
+    length = (2 * t - step_count) // 2
+    return locator, evaluator, length
 
 
 def degree(polynomial):
@@ -101,6 +103,22 @@ def chien_search(locator):
         if evaluate(locator, inverse(location(position))) == 0:
             roots.append(position)
     return roots
+
+
+def locate_errors(syndrome_values):
+    """Locator and error positions, with None for the positions when no pattern of at most 15 symbols
+    at positions 0 to 543 gives these syndromes.
+
+    A locator of degree below L, or with fewer than L distinct roots at real positions, is no solution,
+    even when its roots happen to match its degree.
+    """
+    locator, _, length = solve_key_equation(syndrome_values)
+    if length > CORRECTABLE or degree(locator) != length:
+        return locator, None
+    roots = chien_search(locator)
+    if len(roots) != length:
+        return locator, None
+    return locator, roots
 
 
 # ERROR VALUES
@@ -132,24 +150,20 @@ class Result:
 
 def analyze(word, index=0):
     """What the analyzer reports for one received codeword."""
-    syndrome_values = syndromes(word)
-    locator, _ = solve_key_equation(syndrome_values)
-    locator_degree = degree(locator)
-    roots = chien_search(locator)
-    if len(roots) != locator_degree:
+    _, roots = locate_errors(syndromes(word))
+    if roots is None:
         return Result(index, 0, True)
     lane_counts = [0] * LANES
     for position in roots:
         lane_counts[position % LANES] += 1
-    return Result(index, locator_degree, False, roots, lane_counts)
+    return Result(index, len(roots), False, roots, lane_counts)
 
 
 def correct(word):
     """Corrected codeword, or None when the word is uncorrectable."""
     syndrome_values = syndromes(word)
-    locator, _ = solve_key_equation(syndrome_values)
-    roots = chien_search(locator)
-    if len(roots) != degree(locator):
+    locator, roots = locate_errors(syndrome_values)
+    if roots is None:
         return None
     corrected = list(word)
     for position, value in zip(roots, error_values(syndrome_values, locator, roots)):

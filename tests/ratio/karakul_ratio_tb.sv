@@ -1,4 +1,4 @@
-// Lane skew and transmit FIFO testbench of the port tile, run at the core clock period of either speed grade.
+// Lane skew, marker time and transmit FIFO testbench of the port tile at its clock ratio.
 `timescale 1ns / 1ps
 
 module karakul_ratio_tb;
@@ -823,9 +823,9 @@ module karakul_ratio_tb;
 
   function automatic void report_margins();
     if (measure_margins && groups_measured > 0) begin
-      $display("MARGIN marker_cycles %0d: largest record spread %0d cycles (%0.1f ns, %0.2f lane words) against marker_time + 1 = %0d, first lane's timer at most %0d, over %0d marker groups",
-               int'(dut.aligner.marker_time) + 1 - largest_spread, largest_spread, largest_spread * core_period,
-               largest_spread * core_period / lane_period, int'(dut.aligner.marker_time) + 1, largest_timer,
+      $display("MARGIN marker_cycles %0d: first lane's timer at most %0d in the cycle after the last record against marker_time %0d, largest record spread %0d cycles (%0.1f ns, %0.2f lane words), over %0d marker groups",
+               int'(dut.aligner.marker_time) - largest_timer - 1, largest_timer + 1, dut.aligner.marker_time,
+               largest_spread, largest_spread * core_period, largest_spread * core_period / lane_period,
                groups_measured);
       $display("MARGIN marker_words %0d: first lane's marker at most %0d words old against window %0d",
                int'(dut.aligner.marker_window) - largest_age, largest_age, dut.aligner.marker_window);
@@ -1246,7 +1246,13 @@ module karakul_ratio_tb;
   localparam int EXPIRY_STEP_WORDS = 2;     // lag on either side of the limit
   localparam int EXPIRY_LEAD = 24;
 
+  // The timer reads 4 in the cycle after the match stage sees the marker's first word, and the record
+  // follows that stage by two lane words, 3 core cycles at 1.0 ns. A lane that reads its words as they
+  // arrive therefore records its marker with the timer at 6.
+  localparam int EXPIRY_RECORD_TIMER = 6;
+
   int  expiry_window;
+  int  expiry_time;                         // marker_time, W + W/2
   int  expiry_limit;                        // largest record spread in core cycles that still starts
   real expiry_lag_ns [2];                   // first record to last, under and over the limit
 
@@ -1302,10 +1308,11 @@ module karakul_ratio_tb;
     rx_run = '1;
   endtask
 
-  // A verified marker counts while its marker_timer is at most marker_time in the cycle of the last record,
-  // which allows marker_time + 1 cycles from the first record to the last. The first alignment lags the late
-  // pin just under that and must start at the marker that locks it. The second lags it just over, and the
-  // start must wait for the next group, which all four pins record within a few words.
+  // The late pin's marker counts from the cycle after its record. In that cycle the first pin's timer reads
+  // the record spread plus EXPIRY_RECORD_TIMER + 1 and must still be at most marker_time, which allows a
+  // spread of marker_time - 7 cycles. The first alignment lags the late pin just under that and must start
+  // at the marker that locks it. The second lags it just over, and the start must wait for the next group,
+  // which all four pins record within a few words.
   task automatic test_marker_expiry();
     string side_name [2] = '{"under", "over"};
     int late;
@@ -1313,6 +1320,7 @@ module karakul_ratio_tb;
     int lock_group;
     int expected_start;
     int spread_seen;
+    int timer_expected;
     real spread;
     longint target_word;
     int limit_ns;
@@ -1323,9 +1331,9 @@ module karakul_ratio_tb;
     measure_margins = 1'b0;
 
     bring_up('h8, 13);
-    if (int'(dut.aligner.marker_window) != expiry_window || int'(dut.aligner.marker_time) != expiry_limit - 1) begin
+    if (int'(dut.aligner.marker_window) != expiry_window || int'(dut.aligner.marker_time) != expiry_time) begin
       fail($sformatf("aligner settings are W %0d and marker_time %0d, expected %0d and %0d", dut.aligner.marker_window,
-                     dut.aligner.marker_time, expiry_window, expiry_limit - 1));
+                     dut.aligner.marker_time, expiry_window, expiry_time));
     end
 
     // Early pins locked before the late pin searches
@@ -1358,9 +1366,9 @@ module karakul_ratio_tb;
                        spread, expiry_limit));
       end
       expected_start = (side == 0) ? lock_group : lock_group + marker_period;
-      $display("EXPECT %s the limit: pin %0d records the marker of source %0d %0.2f cycles (%0.2f words) after pin %0d, against %0d cycles (marker_time %0d + 1), so the stream starts at source %0d",
+      $display("EXPECT %s the limit: pin %0d records the marker of source %0d %0.2f cycles (%0.2f words) after pin %0d, against %0d cycles (marker_time %0d less %0d), so the stream starts at source %0d",
                side_name[side], late, lock_group, spread, spread * core_period / lane_period, early, expiry_limit,
-               expiry_limit - 1, expected_start);
+               expiry_time, EXPIRY_RECORD_TIMER + 1, expected_start);
 
       target_word = longint'(expected_start + 2 * marker_period) * BEATS + skew_words[late] + 40;
       limit_ns = int'((target_word - words_driven[late]) * lane_period) + 400;
@@ -1380,6 +1388,14 @@ module karakul_ratio_tb;
       end
       if (group_age[lock_group] > expiry_window) begin
         fail($sformatf("the word bound could decide the %s case; %s", side_name[side], group_text(lock_group)));
+      end
+
+      // First pin's timer origin, which stops counting once past marker_time
+      timer_expected = spread_seen + EXPIRY_RECORD_TIMER;
+      timer_expected = (timer_expected > expiry_time + 1) ? expiry_time + 1 : timer_expected;
+      if (group_timer[lock_group] != timer_expected) begin
+        fail($sformatf("first pin's marker_timer is not %0d at its own record; %s", EXPIRY_RECORD_TIMER,
+                       group_text(lock_group)));
       end
 
       wait_aligned(limit_ns, expected_start);
@@ -1451,7 +1467,8 @@ module karakul_ratio_tb;
         tx_phase = 0.655;
         model.error_plan = ERRORS_CORRECTABLE;
         expiry_window = (marker_period >= 7) ? 108 : 17 * marker_period + 4;
-        expiry_limit = expiry_window + expiry_window / 2 + expiry_window / 8 + 1;
+        expiry_time = expiry_window + expiry_window / 2;
+        expiry_limit = expiry_time - EXPIRY_RECORD_TIMER - 1;
         expiry_lag_ns[0] = (expiry_limit + 0.5) * core_period - EXPIRY_STEP_WORDS * lane_period;
         expiry_lag_ns[1] = expiry_lag_ns[0] + 2 * EXPIRY_STEP_WORDS * lane_period;
         rx_phase[EXPIRY_LATE_PIN] = rx_phase[earliest_of(EXPIRY_EARLY_PINS)] + expiry_lag_ns[0]
@@ -1460,6 +1477,9 @@ module karakul_ratio_tb;
         run_label = $sformatf("marker_expiry at MARKER_PERIOD %0d, core period %0.3f ns", marker_period, core_period);
         if (marker_period < 2 || marker_period > 4096) begin
           fail($sformatf("MARKER_PERIOD %0d is outside 2 to 4096", marker_period));
+        end
+        if (core_period != 1.0) begin
+          fail("the timer at a record is known for a core period of 1.0 ns only");
         end
       end
       "fifo_wander", "fifo_restart": begin
