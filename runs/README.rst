@@ -337,8 +337,26 @@ excluded.
      - 0
      - 0 router violations, sign-off ``drc`` passed
      - 12,278.3 (sign-off ``cell_area_um2``)
+   * - P35
+     - 38b41e3, fresh clone, ``make signoff`` (base, ECO, grade)
+     - base routed and signed off but for ``rebuilt``; ECO refused by the release base check; grade stopped
+     - +11.6 (base, sign-off, SS)
+     - 0
+     - +4.3 ps at FF (base)
+     - 0
+     - 0 router violations
+     - 12,242.1 (base, sign-off ``cell_area_um2``)
+   * - P36
+     - 294897f (mended RTL, fixed outline), fresh clone, ``make signoff``
+     - filled layout, routed ECO stopped in round 2 (RSZ-0074), no sign-off
+     - -15.1 filled, -39.2 after round 1
+     - -63.1 at detailed route
+     - -41.3 ps at FF filled, -25.2 after round 1
+     - 0
+     - 0 router violations at detailed route
+     - not measured
 
-The RTL is frozen as of commit 9f5ee0f. Runs from P7 on use that RTL, and a later RTL change needs a
+The RTL was frozen at commit 9f5ee0f. Runs P7 to P35 use that RTL, and a later RTL change needs a
 reason from a report, a review finding or a failing test.
 
 Records:
@@ -376,3 +394,7 @@ Records:
   scan_en branches that the routed ECO now buffers on extracted parasitics, run P33, which signed off, and
   its clean repeat P34, with ``placement_p33.png``, ``clock_report_p33.rst``, ``offsets_p33.rst`` and
   ``worst_paths_p33.rst``.
+- ``017_release_run_p35.rst``: the release run at 38b41e3, whose base no longer repeated release 1.2
+  because the grade's routed slew setting had reached it, and the fix.
+- ``018_layout_p36.rst``: the four RTL mends with the tests that failed before them, and their first
+  layout P36, which missed hold on a late clock branch and setup in the Chien search.
