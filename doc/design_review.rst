@@ -149,9 +149,10 @@ Counter interval ECO
 --------------------
 
 The counter interval of release 1.3 was reviewed in the same way, against the signed-off interface, RTL,
-ECO stage and sign-off configuration. The bench cases named below live in the ECO's patch
-(``eco/counter_interval.patch``) and run on the patched copy with ``make eco-check``. The flow runs named
-for E2 to E4 belong to the ECO stage (``make counter-eco``, ``make eco-signoff``). The routed ECO met
+ECO stage and sign-off configuration. The bench cases named below came with the ECO's patch
+(``eco/counter_interval.patch``) and are now part of the testbench, since the sources carry the counter
+interval. The flow runs named for E2 to E4 belong to the ECO stage (``make counter-eco``, ``make
+eco-signoff``), which runs at commit 073e220. The routed ECO met
 setup and hold from run P26 on (``runs/014_counter_eco.rst``).
 
 .. list-table::
@@ -216,7 +217,8 @@ Speed grade at 1,100 MHz
 ------------------------
 
 The 1,100 MHz grade of release 1.4 was reviewed in the same way, against the plan, the grade's limits and
-the signed-off tile's records, floorplan check, clock scripts, bench and RTL.
+the signed-off tile's records, floorplan check, clock scripts, bench and RTL. The grade's targets named
+below run at commit 073e220.
 
 .. list-table::
    :header-rows: 1
@@ -275,9 +277,52 @@ the signed-off tile's records, floorplan check, clock scripts, bench and RTL.
      - serious
      - ``make signoff`` builds the base, the ECO and the grade in sequence, ``make grade-signoff`` serves
        the grade alone, and CI adds the grade's design, bench and ratio checks and its constraints.
-     - ``make signoff`` from a clean checkout at the release commit
+     - ``make signoff`` from a clean checkout at the release commit. Run P35 at 38b41e3 failed at its base
+       (``runs/017_release_run_p35.rst``), and the run at 073e220 has not been made.
    * - S6
      - The grade's limits kept the 1.0 GHz macro powers, though the core-side macro ports run 10% faster.
      - minor
      - The grade's locked limits scale the macro powers by 1.1 (4.4, 6.6 and 2.2 mW).
      - sign-off ``ir`` on the grade's database (runs P30 and P33: passed, 1.79% in P33)
+
+Four RTL mends
+--------------
+
+The mends of the decoder failure test, the marker age, the transmit FIFO start and the tap switch were
+reviewed in the same way, against the requirements, the interface and plan and the RTL change, with
+directed simulations of the reviewer's own. The decoder and tap mends held in every case tried (196
+syndrome cases at 12 and 16 positions against a plain Berlekamp-Massey, and the old and new injectors
+side by side for 200,000 cycles in each of three traffic densities).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - test or run that covers it
+   * - M1
+     - Every clock at 1.0 GHz (the throughput run's clocking) and a one-cycle ``rx_rst_n2`` in
+       mid-traffic. The other lanes keep 7 to 57 unread words, a reader at one word a cycle never gains
+       on its writer, so no lane verifies a marker within 4 words and the stream never restarts (STATUS
+       0x630F). The sources before the mend realigned.
+     - minor
+     - Open. Lane clocks run at 664 MHz, where every backlog drains. The catch-up test should apply to
+       the start as a whole (the smallest backlog among the four lanes) rather than to each lane.
+     - none yet
+   * - M2
+     - A transmit reset, then a lane reset that stops the stream with 2 to 4 beats of a codeword in the
+       FIFO. The next alignment run's start flag lets the read side begin at that stale start entry, so
+       the cut codeword is sent glued to the new marker codeword with no zeros between. The sources
+       before the mend did the same with 2 beats stranded.
+     - minor
+     - Open. The run-opening flag should travel in the entry it belongs to, and the read side should
+       discard a start entry without it while the flag is up.
+     - none yet
+   * - M3
+     - The interface's ``tx_rst_n`` row still gave the old start level of 3 beats.
+     - minor
+     - The row gives 6.
+     - the interface

@@ -620,4 +620,4 @@ handshake has ended.
    * - ``tx_rst_n``
      - ``tx_data0`` to ``tx_data3`` are 0 during the reset. The transmit buffer empties, beats arriving
        meanwhile are dropped without being counted, and transmission restarts at a codeword boundary
-       once the read side sees 3 beats buffered.
+       once the read side sees 6 beats buffered.
