@@ -79,12 +79,36 @@ with the worst setup at ``analyzer.chien_unit.count_gate.gate_copy6/ENA``. The s
 so no sign-off ran. Against P35's base the layout has 4.5% more wire at detailed route (677,058 um against
 647,650 um) for 329 more cells (87,252 against 86,923).
 
+The tree at global route
+------------------------
+
+The clock report reads a globally routed database with its routes estimated, and there the branch is
+already late, while the database before global routing passes::
+
+   14_hold_repair   PASS clock report (placement parasitics)
+   15_global_route  FAIL insertion 424.5 ps at SS over 350 ps (config_unit.data[49]_reg/CLK)
+
+At global route the branch is ``clock_node_44`` (57.1 ps at SS), a balancing delay cell (60.0 ps), the
+word gate (37.7 ps) and 30.0 ps of leaf wire. The estimate reads high: P35's base, whose routed tree
+passed, gives 367.9 ps at global route (``config_unit.registers.stat_seed[8]_reg/CLK``). The configuration
+unit's leaves are the latest in both, and P36's are about 55 ps later than P35's at the same stage.
+
+P37 rebuilt stages 12 to 15 from P36's placement with the grade's two tree settings added to the base
+(gated leaves wider than 24 um halved once, 729 taps against 632, and the core clock held to 45 ps at TT
+at placement). Setup at global route came to +0.3 ps, but the branch stayed late::
+
+   FAIL insertion 415.7 ps at SS over 350 ps (config_unit.data[43]_reg/CLK)
+   FAIL skew 86.6 ps at SS over 80 ps (aligner.reader[2].lane_reader.previous_word[15]_reg/CLK to config_unit.data[43]_reg/CLK)
+
+so the leaf span is not the cause, and those settings stay out of the base.
+
 Next
 ----
 
-- The tree stage must see the routed lateness of a wide node: time the tree on global-route parasitics
-  before the balancing rounds end, or bound a node's span, and the clock report must pass at the tree
-  stage before routing starts.
+- The tree stage must see the routed lateness of the configuration unit's branch: balance on
+  global-route parasitics, or place a balancing delay cell at its node rather than at the far tap,
+  where it takes the slow end of the node's wire. P35's figures at global route give the estimate's
+  pessimism to allow for, so a comparison at global route can judge each change before routing.
 - The slew step buffered functional nets without regard to setup, and the Chien enable path lost 24 ps in
   that round. It keeps a target only where a net has setup room, or leaves the base.
 - The Chien search's result path (``out_positions``, the count gate's enable) is 15 ps short after

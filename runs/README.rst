@@ -355,6 +355,15 @@ excluded.
      - 0
      - 0 router violations at detailed route
      - not measured
+   * - P37
+     - P36's placement, grade's leaf span and core slew target in the base tree (not committed)
+     - global route
+     - +0.3
+     - 0
+     - not timed
+     - 0
+     - not routed
+     - not measured
 
 The RTL was frozen at commit 9f5ee0f. Runs P7 to P35 use that RTL, and a later RTL change needs a
 reason from a report, a review finding or a failing test.
@@ -397,4 +406,5 @@ Records:
 - ``017_release_run_p35.rst``: the release run at 38b41e3, whose base no longer repeated release 1.2
   because the grade's routed slew setting had reached it, and the fix.
 - ``018_layout_p36.rst``: the four RTL mends with the tests that failed before them, and their first
-  layout P36, which missed hold on a late clock branch and setup in the Chien search.
+  layout P36, which missed hold on a late clock branch and setup in the Chien search, and the tree trial
+  P37 at global route.
