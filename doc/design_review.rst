@@ -318,9 +318,10 @@ side by side for 200,000 cycles in each of three traffic densities).
        the cut codeword is sent glued to the new marker codeword with no zeros between. The sources
        before the mend did the same with 2 beats stranded.
      - minor
-     - Open. The run-opening flag should travel in the entry it belongs to, and the read side should
-       discard a start entry without it while the flag is up.
-     - none yet
+     - While the stream is stopped, the read side discards every entry it has not begun to send, start
+       entries included, so the next run opens in an empty FIFO. The cut codeword is dropped.
+     - ``test=reset_tx`` (transmit reset, then a stop of every lane and a new alignment, with 2 words of
+       ``tx_clk`` wander either way after each start)
    * - M3
      - The interface's ``tx_rst_n`` row still gave the old start level of 3 beats.
      - minor

@@ -197,7 +197,10 @@ They then send one beat per ``tx_clk`` cycle. The buffer holds 16 beats, and at 
 (alignment, transmit reset, restart after an underflow) it takes at least 2 words (3.0 ns) of ``tx_clk``
 phase movement either way without an underflow or overflow. If it runs empty, the
 underflow is counted in ``TX_UNDERFLOW``, zeros are sent, and transmission restarts at a codeword
-boundary once the read side sees 6 beats buffered again. A run of dropped beats counts as one event, and a beat that
+boundary once the read side sees 6 beats buffered again. A transmission that is running when the stream
+stops (``STATUS`` ``ALIGNED`` clears) goes on with the buffered beats until the buffer runs empty, which
+counts as an underflow. While the stream is stopped and the lanes send zeros, every buffered beat is
+discarded, the start of a cut codeword included, so the next alignment run opens in an empty buffer. A run of dropped beats counts as one event, and a beat that
 begins a codeword while the buffer is still full extends the run. If a beat arrives while the buffer is full, that beat and every
 beat up to the next codeword start are dropped, and ``TX_OVERFLOW`` counts one event. After a start the
 transmitted words are the received stream XOR the injected errors, in order, with nothing repeated.

@@ -366,6 +366,14 @@ head until then. It starts when the entry at its read pointer is a codeword star
 view of the occupancy reaches the start level of 6, or at once when that codeword opens an alignment
 run. Once started it reads one entry per ``tx_clk`` cycle.
 
+While the stream is stopped, the read side also discards start entries, so that it empties the FIFO
+of whatever it had not begun to send. It learns of the stop from the aligner's run flag, which crosses in
+two flops. Without this, a transmit reset followed by a stop can leave the start and the first few beats
+of a cut codeword below the start level. The next run's flag would then let the read side begin at that
+old start, and the aligner's burst would fill the FIFO behind it to 15 of 16 entries. A stop lasts at
+least until every lane has locked again, which is far longer than the few ``tx_clk`` cycles the discard
+takes.
+
 The write and read rates are equal on average. The core stream follows the latest lane, and all lanes and
 ``tx_clk`` come from the same far-end clock, so occupancy only moves with phase. Four terms move it. The
 figures are in beats, one beat being one ``tx_clk`` cycle of 1.506 ns.
@@ -953,9 +961,9 @@ become shorter, by 9%, and the marker time is the one among them that runs out.
      - ``karakul_tx_fifo``
      - the read side counts tx cycles, and the write side's view of the read pointer and its jitter
        count core cycles
-     - 3 words (4.5 ns) of wander either way
-     - 3 words either way, and about 0.45 ns more on the upper side
-     - holds
+     - 1.5 words (2.3 ns) early after a transmit reset, 2.7 words (4.0 ns) late after an alignment start
+     - not measured apart from the ratio bench, whose restart case fails
+     - misses 2 words after a transmit reset
    * - ``hold_delay``, 4 core cycles
      - ``karakul_lane_reader``
      - the lane cycle between echo and zeroed pointer spans at most 2 core edges, and the flag register
@@ -1040,5 +1048,6 @@ capture), and only the next edge is sure to take the zero.
 The read side of the transmit FIFO counts tx cycles and does not change. On the write side the view of
 the read pointer (three core flops and the full test) is at most 3.6 ns old instead of 4 ns, and the write
 jitter is one core cycle of 0.909 ns. Both gains add to about 0.45 ns (0.3 beat) on the upper side, which
-is less than a word, so the start level of 3 stays and the wander limits of 3 words (4.5 ns) either way
-are those of the 1.0 GHz tile. ``test=line_rate`` at 0.909 ns runs the same wander steps.
+is less than a word, so the start level of 3 stays and the wander limits are close to those of that RTL
+at 1.0 GHz, where a restart after a transmit reset underflowed 2.3 to 2.7 ns early and an alignment start
+overflowed 4.0 to 4.5 ns late. ``test=line_rate`` at 0.909 ns runs the same wander steps.

@@ -4,7 +4,7 @@ Karakul-FEC verification
 The top-level testbench ``karakul_fec_tb`` drives the real ports of ``karakul_fec`` and checks every
 output against expectations that it builds from the Karakul-FEC interface. It does not look inside the
 design. Twelve runs, selected with ``+test=NAME``, cover normal traffic, the injector modes, the log, the
-three reset domains and the configuration channel. Together they take about 6 s of Verilator time.
+three reset domains and the configuration channel. Together they take about 18 s of Verilator time.
 
 Bench structure
 ---------------
@@ -160,11 +160,15 @@ Runs
        a drain of the FIFO. Then eight restarts after tx resets of 1 cycle, six random widths and 200
        cycles, with lane phases and the first ``tx_clk`` phase drawn from the simulator seed and
        ``tx_clk`` stepped by an eighth of its period at each reset. After each restart ``tx_clk`` moves 2
-       words early at 2.5 ps a cycle and back, then 2 words late and back.
+       words early at 2.5 ps a cycle and back, then 2 words late and back. Last, 40 rounds at
+       ``MARKER_PERIOD`` 3 with 30 words of skew: a tx reset of 1 to 3 cycles in mid-codeword, every
+       lane reset 10 to 90 ns later (spread evenly over the rounds) for 300 to 400 ns, realignment, and
+       2 words of wander late and back and early and back after each alignment start.
      - zeros during the reset, ``TX_STARTED`` low, a restart at a later codeword, no old beat sent after
        a drain, analyzer counters unaffected. No underflow or overflow during the wander, every transmit
-       word, and ``TX_UNDERFLOW`` and ``TX_OVERFLOW`` unchanged after each restart and each wander.
-     - R9, R12
+       word, and ``TX_UNDERFLOW`` and ``TX_OVERFLOW`` unchanged after each restart and each wander. No
+       beat of a codeword cut by the lane reset is sent after the new alignment start.
+     - R9, R12, M2
    * - ``reset_core``
      - core reset inside a mask write whose payload beats carry a valid write header in bits 62:0, then
        inside a response after two of its beats were taken with a ``MASK`` read waiting at the port, then

@@ -54,6 +54,7 @@ module karakul_tx_fifo (
   logic                    started_synced;
   logic                    run_opening;
   logic                    first_start;
+  logic                    stream_running;
 
   // TRANSMIT SIDE STATE
   logic                    tx_rst;
@@ -72,6 +73,7 @@ module karakul_tx_fifo (
   logic                    head_start;
   logic [BEAT_BITS-1:0]    head_data;
   logic                    first_start_synced;
+  logic                    stream_running_synced;
   logic                    level_reached;
   logic                    tx_started;
   logic                    begin_read;
@@ -206,6 +208,14 @@ module karakul_tx_fifo (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stream_running <= 1'b0;
+    end else begin
+      stream_running <= in_aligned;
+    end
+  end
+
   // Entries have no reset and their gates leave rst out, because the read side can still be
   // sending them in the cycles before it sees a core reset.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : entries
@@ -272,6 +282,13 @@ module karakul_tx_fifo (
     .q   (first_start_synced)
   );
 
+  karakul_sync #(.WIDTH(1), .STAGES(2)) stream_running_sync (
+    .clk (tx_clk),
+    .rst (tx_rst),
+    .d   (stream_running),
+    .q   (stream_running_synced)
+  );
+
   // READ SIDE
   assign occupancy = write_pointer_seen - read_pointer;
   assign available = occupancy != '0;
@@ -279,8 +296,10 @@ module karakul_tx_fifo (
   assign head_data = entry_data[read_pointer[3:0]];
 
   assign level_reached = first_start_synced | (occupancy >= POINTER_BITS'(START_LEVEL));
-  assign begin_read = ~tx_started & available & head_start & level_reached;
-  assign discard = ~tx_started & available & ~head_start;
+  // Before a start, everything left from a stopped stream is discarded, so that the next alignment run
+  // opens at the head of the FIFO and its burst does not pile up behind a cut codeword.
+  assign begin_read = ~tx_started & available & head_start & level_reached & stream_running_synced;
+  assign discard = ~tx_started & available & (~head_start | ~stream_running_synced);
   assign read = (tx_started & available) | begin_read;
   assign underflow = tx_started & ~available;
   assign read_pointer_next = read_pointer + POINTER_BITS'(1);

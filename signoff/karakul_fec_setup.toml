@@ -82,8 +82,9 @@ from = [
   "tx_fifo.started_sync.d_reg",
   "tx_fifo.underflow_sync.d_reg",
   "tx_fifo.first_start_reg",
+  "tx_fifo.stream_running_reg",
 ]
-reason = "Gray pointers, reset handshake flags and their echoes, the FIFO start level, the run-opening flag and the underflow toggle. The lane write pointers, the flags, the echoes, the start level and the run-opening flag pass two flops, and the FIFO pointers and the underflow toggle pass three"
+reason = "Gray pointers, reset handshake flags and their echoes, the FIFO start level, the run-opening flag, the stream-running flag and the underflow toggle. The lane write pointers, the flags, the echoes, the start level, the run-opening flag and the stream-running flag pass two flops, and the FIFO pointers and the underflow toggle pass three"
 
 [[crossing]]
 scheme = "qualified"
