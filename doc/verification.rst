@@ -221,11 +221,12 @@ period. ``reset_tx`` therefore steps ``tx_clk`` through its period in eighths. T
 wander is 2 words unless ``+tx_wander_words=N`` sets it, so a run with a larger value measures the
 tolerance.
 
-Measured that way on the current sources, ``reset_tx`` passes with ``+tx_wander_words=4`` (6.0 ns either
-way) at seeds 1 to 3 and fails at 5, with ``tx_clk`` 7.2 and 7.5 ns early at seeds 1 and 3 and a
-transmit mismatch at seed 2. After an alignment start, ``line_rate`` and the ratio bench's
-``fifo_wander`` pass 3 words either way. A restart after an underflow uses the same start rule as a
-transmit reset, and no run measures it on its own.
+Measured that way at commit c438eec, the restarts after a transmit reset in ``reset_tx`` pass 4 words
+(6.0 ns) either way at seeds 1 to 3. The alignment starts after a cut in the same run pass 3 words
+(4.5 ns) either way at seeds 1 to 3 and fail at 4 words in their first rounds, with ``tx_clk`` 5.99 and
+5.87 ns late at seeds 1 and 3 and a transmit mismatch at seed 2. After an alignment start from an empty
+FIFO, ``line_rate`` and the ratio bench's ``fifo_wander`` pass 3 words either way. A restart after an
+underflow uses the same start rule as a transmit reset, and no run measures it on its own.
 
 What is not checked
 -------------------
