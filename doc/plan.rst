@@ -656,8 +656,9 @@ Every register hangs on a leaf of at most 16, driven either by a leaf buffer or 
 leaf sits one cell below the bottom of the tree. A gated bank larger than one leaf gets a copy of its gate
 on the same enable for each further leaf. A gate that drove leaf buffers would put one cell more on its
 branch, and the tree would then be balanced to those branches, with delay cells on every other leaf. A
-gated group whose registers spread more than 24 um either way is halved once, because across such a spread
-the leaf's wire, not its load, sets the arrival of the last register.
+gated group whose registers spread more than 24 um either way is cut once into its two clusters (along its
+longer side), because across such a spread the leaf's wire, not its load, sets the arrival of the last
+register.
 
 The taps are balanced with delay cells twice. The tree stage brings them together on placement estimates,
 and once setup repair has placed its cells, the design is routed globally and every tap is brought again
