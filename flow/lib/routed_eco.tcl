@@ -7,19 +7,25 @@ set base $::env(ECO_BASE)
 set round $::env(ECO_ROUND)
 open_stage $base $build_dir/$base.spef
 set block [ord::get_db_block]
+
+# A cell swapped to another Vt flavor keeps its layout, so it counts as unchanged for placement and routes.
+proc layout_master {inst} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} name
+  return $name
+}
 proc net_pins {} {
   set pins {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "SIGNAL"} continue
     dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
-      list [[$iterm getInst] getName] [[$iterm getInst] getLocation] [[[$iterm getInst] getMaster] getName]
+      list [[$iterm getInst] getName] [[$iterm getInst] getLocation] [layout_master [$iterm getInst]]
     }]]
   }
   return $pins
 }
 set before [net_pins]
 proc cell_place {inst} {
-  return [list [[$inst getMaster] getName] [$inst getLocation]]
+  return [list [layout_master $inst] [$inst getLocation]]
 }
 set placed_before {}
 foreach inst [$block getInsts] {
@@ -35,6 +41,15 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -max_utilization $max_repair_utilization -slew_margin $repair_slew_margin
 set_case_analysis 0 [get_ports scan_en]
+
+# Setup misses go to SLVT twins first, up to a margin, because a twin changes no placement or route. A
+# resized or buffered cell reroutes its neighbours, and in run P44 that took the worst path 4.5 to 7 ps below
+# the repair's own estimate in each round.
+set routed_vt_margin_ps 10
+unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+set_dont_use $synth_dont_use
+repair_timing -setup -sequence vt_swap -setup_margin $routed_vt_margin_ps
+restrict_cells
 repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $max_repair_utilization
 
 # SLEW ON ROUTED WIRES
