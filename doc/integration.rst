@@ -9,7 +9,8 @@ Hand-off views
 --------------
 
 ``make gds views`` builds every view from the routed database, and ``make check-views`` holds the views
-to that database. Nothing below is committed, since the views follow from the scripts.
+to that database. The GDS, netlists and SPEF are not committed. The abstract, timing models, constraints
+and offset table of each release are kept under ``releases/`` (release 1.5 in ``releases/1.5/views``).
 
 .. list-table::
    :header-rows: 1
@@ -308,8 +309,8 @@ grade-gds grade-views``, with file names that carry the grade's name (``karakul_
 
 - ``core_clk`` is timed at 0.909 ns in ``func``. The lane and transmit clocks, the scan shift clock and
   every port budget are those of the 1.0 GHz tile.
-- Both grades carry ``COUNTER_CONTROL``. The 1.0 GHz tile has it from the ECO of release 1.3, the grade
-  from synthesis of the patched RTL.
+- Both grades carry ``COUNTER_CONTROL``. The 1.0 GHz tile of release 1.5 has it in its RTL, and the grade
+  from synthesis of release 1.2's RTL with the counter interval patch, without the mends of release 1.5.
 - A verified marker stays usable for W + W/2 + W/8 core cycles in the grade, against 1.5 W in the
   1.0 GHz tile, so that the 96-word lane skew keeps its margin at the faster core clock.
 - The IR-drop budget of the grade takes the macro powers 10% higher (4.4, 6.6 and 2.2 mW).

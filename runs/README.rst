@@ -409,6 +409,24 @@ excluded.
      - not routed
      - not routed
      - not measured
+   * - P43
+     - 5d4cca4, fresh clone, from P41's stages 1 to 11
+     - filled layout; routed ECO stopped
+     - +2.4 filled
+     - 0
+     - -1.2 ps at FF filled; clock report PASS, 316.6 ps insertion, 39.4 ps skew, 42.9 ps clock slew at TT
+     - 0
+     - 0 router violations at detailed route
+     - not measured
+   * - P44
+     - c438eec to ``17_fill``, then b47c6bf, fresh clone, ``make signoff`` from synthesis
+     - sign-off, SIGNOFF PASS
+     - -13.6 filled, -6.9 after three ECO rounds at c438eec; +12.3 after one round at b47c6bf
+     - -21.4 filled, 0 after the ECO
+     - -6.2 ps at FF filled, +2.2 after the ECO; clock report 342.4 ps insertion, 48.7 ps skew, 38.2 ps clock slew at TT
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 12,303.6
 
 The RTL was frozen at commit 9f5ee0f. Runs P7 to P35 use that RTL, and a later RTL change needs a
 reason from a report, a review finding or a failing test.
@@ -456,3 +474,5 @@ Records:
 - ``019_clock_balance.rst``: the placement and global-route estimates of P36's tree against its routed
   arrivals, the balance on global routes tried in the tree stage (P38, P39) and after setup repair (P40),
   and the layout P41 built with it.
+- ``020_layout_p44.rst``: the leaf split by clusters on a routed layout (P43), and the layout of the
+  mended sources with the transmit FIFO's discard (P44), whose routed ECO now swaps Vt first.

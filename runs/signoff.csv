@@ -1,18 +1,18 @@
 name,figure,value
 karakul_fec,bench_analyzer_cycles_per_codeword,34
-karakul_fec,cell_area_um2,12241.6
+karakul_fec,cell_area_um2,12303.6
 karakul_fec,core_area_um2,38041.4
 karakul_fec,die_area_um2,39745.3
-karakul_fec,excepted_endpoints,105204
+karakul_fec,excepted_endpoints,105816
 karakul_fec,exceptions,11
-karakul_fec,hold_slack_ns,0.004345
+karakul_fec,hold_slack_ns,0.002236
 karakul_fec,max_delays_ns,11
 karakul_fec,period_ns,1
-karakul_fec,power_mw,98.1948
-karakul_fec,setup_slack_ns,0.011589
-karakul_fec,synth_cells,76622
-karakul_fec,timed_endpoints,54443
-karakul_fec,wire_length_um,646728
+karakul_fec,power_mw,98.9865
+karakul_fec,setup_slack_ns,0.012276
+karakul_fec,synth_cells,76807
+karakul_fec,timed_endpoints,54643
+karakul_fec,wire_length_um,658879
 karakul_fec_1100,bench_analyzer_cycles_per_codeword,34
 karakul_fec_1100,cell_area_um2,12278.3
 karakul_fec_1100,core_area_um2,38041.4
