@@ -139,6 +139,10 @@ SLVT cells 1.23% of cells.
    :width: 360
    :alt: placement of karakul_fec by unit, run P44
 
+``signoff run --release`` at commit bdc0302, in the same checkout with its own output folder, gave
+``SIGNOFF PASS karakul_fec: 30 passed; not applicable: frozen, antenna, levels, faults``, with ``rebuilt``
+(7 of 7 views) and ``record`` passing.
+
 Not checked: P44 is one checkout that moved from c438eec to b47c6bf before its routed ECO, so a rebuild of
 the release commit from an empty build folder in one go has not been run. Insertion is 7.6 ps under its
 limit (P43 left 33 ps), and hold at FF 2.2 ps over zero. The DRT-1231 retry came on the same pin in both
