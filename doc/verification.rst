@@ -184,7 +184,9 @@ Runs
      - every lane in reset, random request gaps and back-pressure
      - FORMAT for a bad signature, a missing header flag, bad opcodes, a read without last, early and late
        last and a header flag inside a write. ADDRESS for missing words, read-only words, bad
-       ``MARKER_PERIOD`` values and broken window rules. BUSY for mask accesses while armed, and no effect
+       ``MARKER_PERIOD`` values and broken window rules, and for reads and writes whose address is a
+       register or window address with one of bits 6 to 15 added, or whose range passes 0xFFFF, with no
+       effect on the registers or the mask. BUSY for mask accesses while armed, and no effect
        from a second arm or a disarm while not armed. RESET at power-up. Unlisted fields, payload with
        the signature, a second header held until the first response ends.
      - R8, R14, configuration
@@ -275,6 +277,12 @@ Four checks were added for survivors:
   16 past the limit, to leave room for the lane phases and the read pipeline. Moving that age over the
   range showed the RTL switching to the next marker between 160 and 163 cycles and the mutant between
   191 and 195.
+
+Outside the draw, a range decode that drops bit 15 of the request address takes 0x8003 for ``STATUS``
+and 0x8004 for ``CONTROL``. The requests above the map in ``protocol`` catch it at the first of them,
+which must get ADDRESS with address 0x8003 in the response. The run passes on the RTL and fails on a
+copy of the RTL with that fault. The same requests add each of bits 6 to 14 in turn, but a decode that
+drops one of those bits was not tried.
 
 Two survive:
 
